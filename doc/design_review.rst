@@ -1,0 +1,91 @@
+Arbon-EKD design review
+=======================
+
+The plan was reviewed against the specification before any RTL was written, by working concrete cases through it.
+Each row gives the failing case, its severity, the fix now in the design, and the testbench run or flow run that covers it.
+Runs named ``test=...`` are runs of the top-level testbench, listed in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``out_ready`` low for one cycle during a read. The port address register freezes, but the SRAM is still clocked and reads the next address, so one word is lost and the next repeated.
+     - serious
+     - Each SRAM is clocked through its port's clock gate, which the stall closes together with the reader. A bank is freed only when its last word has left the SRAM output.
+     - ``test=stalls`` (one-cycle drops at each of the 512 beat positions, toggling, long stalls across tile and limb boundaries)
+   * - DR-2
+     - A lane accepts about 1.5 candidates a cycle against 1.0 taken, and no mask bank is free for a third of each tile. The FIFO fills and the next permutation overwrites the squeeze buffer.
+     - serious
+     - The sampler takes a word only when the FIFO can hold everything in flight. The expander holds at the end of a permutation until the squeeze buffer is empty.
+     - ``test=workload`` and ``test=stalls``, every beat checked
+   * - DR-3
+     - A seven-stage chain from the last b beat to the first output beat misses the five-cycle limit, and a measurement in a busy stream reads the wait for the reader.
+     - serious
+     - The full flag sets as the last word loads, the read address loads on the write edge, and the select feeds the output register, four edges in all. The figure is taken on tiles whose mask is complete and whose reader is idle.
+     - ``test=latency`` (``FIGURE tile_latency_cycles``)
+   * - DR-4
+     - A reader that re-arms on a registered ready idles one cycle a tile, 32,832 cycles a limb against 32,800.
+     - serious
+     - The next ready tile is read on the cycle after the last read of the current one.
+     - ``test=workload`` (``FIGURE limb_cycles``)
+   * - DR-5
+     - A reset shorter than the reset pipeline leaves ``axi_arvalid`` high after reset, so stale beats become the next descriptor's b data.
+     - serious
+     - The four handshake registers clear on ``rst_n`` itself and stay low until the reset pipeline releases. The minimum reset length is four edges.
+     - ``test=reset`` (minimum-length resets mid packet, with bursts outstanding, at a limb switch, and an access in the first cycle after)
+   * - DR-6
+     - A zero or small modulus, or a descriptor before any configuration, leaves a lane that never meets its quota, and the block hangs.
+     - serious
+     - Configurations with a modulus below 0xDEDC66D7 in a used entry, or Q + P above 48, are refused whole. Descriptors before a configuration, with L not below Q or an unaligned base, are refused. Each refusal sets the sticky ``status_error`` and changes nothing else.
+     - ``test=illegal``, each refusal followed by legal traffic
+   * - DR-7
+     - A hand-built clock trunk with listed nets leaves gated branches unbalanced, 84 ps of skew with 72 gates against 80 ps.
+     - serious
+     - The tree builder builds from the clock pin over all registers, clock gates and SRAM clock gates, with clock wires estimated on M5 and a non-default rule on root nets. A hand trunk is added only if insertion delay calls for it.
+     - The project's clock script on the routed block (insertion and skew at every corner); not yet run
+   * - DR-8
+     - With ``scan_en`` held at 1 in the flow, the clock gates pass no edge in the timer, so shift-mode hold is never repaired.
+     - serious
+     - The flow's constraints leave ``scan_en`` free with an input delay. The sign-off modes fix it by case analysis.
+     - Sign-off timing in ``shift`` at FF and the scan shift simulation; not yet run
+   * - DR-9
+     - The throughput condition gave AXI latency only; R beats at one every two cycles stretch a refill past the slack.
+     - minor
+     - The condition is that all 256 beats of a tile arrive within 480 cycles of its first burst request.
+     - ``test=workload`` inside the condition, ``test=axi_slow`` outside it
+   * - DR-10
+     - At three expanders, two pops from each FIFO give six coefficients, and coefficient 65,535 has no lane.
+     - minor
+     - Lane quotas from the lane number (21,846, 21,845 and 21,845 at three) and lane rotation in the mask writer.
+     - Model unit tests at two and three lanes; the design runs at two
+   * - DR-11
+     - A configuration's first beats are taken while a descriptor is active.
+     - minor
+     - The decoder holds the whole packet in a staging table and applies it in one cycle once no descriptor is in flight.
+     - ``test=config_active``
+   * - DR-12
+     - A base address with bits 11:0 set makes a burst cross 4 KiB.
+     - minor
+     - Such descriptors are refused.
+     - ``test=illegal``
+   * - DR-13
+     - An AXI error response has no storage in the SRAM words.
+     - minor
+     - One error flag a b bank, shown as ``out_tag[7]`` on every beat of the tile.
+     - ``test=axi_error``
+   * - DR-14
+     - The stock SRAM simulation model ORs each write into the old word, which corrupts every reuse of a bank.
+     - minor
+     - The project's own model of ``fakeram_256x64`` is used in every simulation and named as the macro's model in the sign-off configuration.
+     - Every run reuses banks
+   * - DR-15
+     - Reset in mid-traffic while ``out_ready`` is low: the stall registers close the clock gates of the mask path and reader, so their synchronous reset never gets an edge and old FIFO entries and read positions survive.
+     - serious
+     - Every clock-gate enable in a unit is forced on while that unit's internal reset is asserted, and the stall registers are themselves reset.
+     - ``test=reset`` with ``out_ready`` held low before and through the reset
