@@ -111,6 +111,7 @@ When both are held, the first beat of the next packet waits.
 A configuration packet can be taken while descriptors are active.
 Its beats are held in a staging table, and ``cmd_ready`` stays low from its last beat until every earlier descriptor has been read out of the tile buffers.
 The configuration is then applied in one cycle, so no descriptor ever sees a partly loaded table, and every later descriptor uses the new table.
+A refused configuration does not wait, and a refused descriptor takes no slot.
 
 Limbs and output order
 ----------------------
@@ -146,7 +147,7 @@ Tiles follow in order within a limb, limbs in the order above, and descriptors i
 b data and AXI usage
 --------------------
 
-b coefficient k of limb i is the 32-bit little-endian word at byte address base + i x 2^18 + 4k, so one 16-byte beat at address A carries coefficients (A mod 2^18) / 4 to that plus 3, the first in bits 31:0.
+b coefficient k of limb i is the 32-bit little-endian word at byte address base + i x 2^18 + 4k, so the 16-byte beat at base + i x 2^18 + 16m carries coefficients 4m to 4m + 3 of limb i, the first in bits 31:0.
 Addresses are computed modulo 2^40.
 
 The block issues INCR bursts of 16 beats of 16 bytes (``axi_arlen`` 15, ``axi_arsize`` 4, ``axi_arburst`` 1), each at a 256-byte aligned address, so no burst crosses a 4 KiB boundary.
