@@ -1,0 +1,200 @@
+// Tile buffer writers
+
+module ekd_writer #(
+  parameter int NUM_EXPANDERS = 2
+) (
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                freeze,
+  input  logic                                scan_en,
+  input  logic                                beat_valid,
+  input  logic [127:0]                        beat_data,
+  input  logic                                beat_error,
+  input  logic [NUM_EXPANDERS-1:0][4:0]       fifo_count,
+  input  logic [NUM_EXPANDERS-1:0][1:0][31:0] fifo_head,
+  output logic [NUM_EXPANDERS-1:0][1:0]       pop_count,
+  input  logic                                read_enable,
+  input  logic                                read_bank,
+  input  logic [4:0]                          read_row,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [4:0]                          read_column,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                                bank_release,
+  input  logic                                release_bank,
+  output logic [1:0]                          b_full,
+  output logic [1:0]                          mask_full,
+  output logic [1:0]                          b_error,
+  output logic [7:0]                          sram_clock_enable,
+  output logic [7:0]                          sram_chip_enable,
+  output logic [7:0]                          sram_write_enable,
+  output logic [7:0][7:0]                     sram_address,
+  output logic [7:0][63:0]                    sram_write_data
+);
+
+  localparam int LANE_BITS = NUM_EXPANDERS > 2 ? $clog2(NUM_EXPANDERS) : 1;
+  localparam int LANE_STEP = 4 % NUM_EXPANDERS;
+
+  // b writer
+
+  logic [8:0] b_count;
+  logic       b_bank;
+  logic       b_last;
+
+  assign b_bank = b_count[8];
+  assign b_last = b_count[7:0] == 8'd255;
+
+  always_ff @(posedge clk)
+    if (rst)
+      b_count <= '0;
+    else if (beat_valid)
+      b_count <= b_count + 9'd1;
+
+  // merge error responses over the tile
+  always_ff @(posedge clk)
+    if (beat_valid)
+      b_error[b_bank] <= beat_error | (b_error[b_bank] & (b_count[7:0] != 8'd0));
+
+  always_ff @(posedge clk)
+    if (rst)
+      b_full <= '0;
+    else
+      for (int bank = 0; bank < 2; bank++)
+        if (beat_valid && b_last && b_bank == 1'(bank))
+          b_full[bank] <= 1'b1;
+        else if (bank_release && release_bank == 1'(bank))
+          b_full[bank] <= 1'b0;
+
+  // mask writer
+
+  logic [13:0]                      mask_group;
+  logic                             mask_bank;
+  logic                             mask_last;
+  logic [LANE_BITS-1:0]             lane_base;
+  logic [NUM_EXPANDERS-1:0][1:0]    lane_need;
+  logic [3:0][31:0]                 mask_coefficient;
+  logic                             lanes_ready;
+  logic                             mask_write;
+
+  assign mask_bank = mask_group[8];
+  assign mask_last = mask_group[7:0] == 8'd255;
+
+  // pick coefficients k to k+3 in lane rotation
+  always_comb begin
+    int unsigned lane;
+    lane_need = '0;
+    for (int j = 0; j < 4; j++) begin
+      lane = (int'(lane_base) + j) % NUM_EXPANDERS;
+      mask_coefficient[j] = fifo_head[lane][lane_need[lane][0]];
+      lane_need[lane] = lane_need[lane] + 2'd1;
+    end
+  end
+
+  always_comb begin
+    lanes_ready = 1'b1;
+    for (int lane = 0; lane < NUM_EXPANDERS; lane++)
+      if (fifo_count[lane] < 5'(lane_need[lane]))
+        lanes_ready = 1'b0;
+  end
+
+  assign mask_write = !freeze && !mask_full[mask_bank] && lanes_ready;
+
+  always_comb
+    for (int lane = 0; lane < NUM_EXPANDERS; lane++)
+      pop_count[lane] = mask_write ? lane_need[lane] : 2'd0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      mask_group <= '0;
+    else if (mask_write)
+      mask_group <= mask_group + 14'd1;
+
+  // restart the rotation at each limb
+  always_ff @(posedge clk)
+    if (rst)
+      lane_base <= '0;
+    else if (mask_write)
+      lane_base <= mask_group == 14'h3FFF ? '0 : LANE_BITS'((int'(lane_base) + LANE_STEP) % NUM_EXPANDERS);
+
+  always_ff @(posedge clk)
+    if (rst)
+      mask_full <= '0;
+    else
+      for (int bank = 0; bank < 2; bank++)
+        if (mask_write && mask_last && mask_bank == 1'(bank))
+          mask_full[bank] <= 1'b1;
+        else if (bank_release && release_bank == 1'(bank))
+          mask_full[bank] <= 1'b0;
+
+  // SRAM port registers, index group*4 + bank*2 + half
+
+  for (genvar port = 0; port < 8; port++) begin : g_port
+    localparam bit GROUP = port / 4 == 1;
+    localparam bit BANK = port / 2 % 2 == 1;
+    localparam bit HALF = port % 2 == 1;
+
+    logic        write_access;
+    logic        read_access;
+    logic        hold;
+    logic        row_half;
+    logic [7:0]  write_address;
+    logic [7:0]  read_address;
+    logic [63:0] write_word;
+    logic        load_clk;
+    logic [7:0]  address;
+    logic [63:0] data;
+
+    // select this port's writer
+    if (GROUP) begin : g_mask
+      assign write_access = mask_write && mask_bank == BANK;
+      assign write_address = mask_group[7:0];
+      assign row_half = mask_group[3];
+      assign write_word = row_half == HALF ? {mask_coefficient[1], mask_coefficient[0]} : {mask_coefficient[3], mask_coefficient[2]};
+      assign hold = freeze;
+    end else begin : g_b
+      assign write_access = beat_valid && b_bank == BANK;
+      assign write_address = b_count[7:0];
+      assign row_half = b_count[3];
+      assign write_word = row_half == HALF ? beat_data[63:0] : beat_data[127:64];
+      assign hold = freeze && b_full[BANK];
+    end
+
+    // even row r in half p[0], row r+1 in the other
+    assign read_access = read_enable && read_bank == BANK;
+    assign read_address = {read_row[4:1], HALF ^ read_column[1], read_column[4:2]};
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        sram_chip_enable[port] <= 1'b0;
+        sram_write_enable[port] <= 1'b0;
+      end else if (!hold) begin
+        sram_chip_enable[port] <= write_access || read_access;
+        sram_write_enable[port] <= write_access;
+      end
+
+    assign sram_clock_enable[port] = sram_chip_enable[port] && !hold;
+
+    // gate address and data on an access
+    ekd_clock_gate u_load_gate (
+      .clk(clk),
+      .enable((write_access || read_access) && !hold),
+      .test_enable(scan_en),
+      .gated_clk(load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      address <= write_access ? write_address : read_address;
+      data <= write_word;
+    end
+
+    assign sram_address[port] = address;
+    assign sram_write_data[port] = data;
+
+    port_exclusive: assert property (@(posedge clk) disable iff (rst) !(write_access && read_access));
+  end
+
+  // check credits and read order
+  b_bank_free: assert property (@(posedge clk) disable iff (rst) !(beat_valid && b_full[b_bank]));
+  read_even_row: assert property (@(posedge clk) disable iff (rst) !(read_enable && read_row[0]));
+  read_full_bank: assert property (@(posedge clk) disable iff (rst) !read_enable || (b_full[read_bank] && mask_full[read_bank]));
+
+endmodule
