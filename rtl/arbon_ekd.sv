@@ -38,7 +38,7 @@ module arbon_ekd #(
   localparam int FREEZE_SAMPLER = 2 + NE;
   localparam int FREEZE_COPIES = 2 + 2 * NE;
 
-  // chains are stitched in the layout
+  // tie scan outputs low until insertion
   assign scan_out = '0;
 
   // reset pipeline, one second-stage copy a unit

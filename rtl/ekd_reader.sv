@@ -40,11 +40,12 @@ module ekd_reader (
   assign read_column = position[8:4];
   assign read_row = {position[3:0], 1'b0};
   assign tile_end = position == 9'd511;
-  assign limb_end = tile_end && tile == 6'd63;
+  assign limb_end = tile_end && tile == 6'(ekd_pkg::TILES_PER_LIMB - 1);
 
   // start a ready tile at once, even right after the last read of the previous one
   assign read_enable = !freeze && b_full[read_bank] && mask_full[read_bank];
 
+  // step row pairs within each column
   always_ff @(posedge clk)
     if (rst) begin
       position <= '0;
@@ -55,6 +56,7 @@ module ekd_reader (
         tile <= tile + 6'd1;
     end
 
+  // step the limb walk after the last tile of a limb
   always_ff @(posedge clk)
     if (rst) begin
       limb <= '0;

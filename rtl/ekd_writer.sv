@@ -31,7 +31,7 @@ module ekd_writer #(
   output logic [7:0][63:0]                    sram_write_data
 );
 
-  localparam int LANE_BITS = NUM_EXPANDERS > 2 ? $clog2(NUM_EXPANDERS) : 1;
+  localparam int LANE_BITS = NUM_EXPANDERS > 2 ? 2 : 1;
   localparam int LANE_STEP = 4 % NUM_EXPANDERS;
 
   // b writer
@@ -41,8 +41,9 @@ module ekd_writer #(
   logic       b_last;
 
   assign b_bank = b_count[8];
-  assign b_last = b_count[7:0] == 8'd255;
+  assign b_last = b_count[7:0] == 8'(ekd_pkg::BEATS_PER_TILE - 1);
 
+  // count beats, bank in the top bit
   always_ff @(posedge clk)
     if (rst)
       b_count <= '0;
@@ -54,6 +55,7 @@ module ekd_writer #(
     if (beat_valid)
       b_error[b_bank] <= beat_error | (b_error[b_bank] & (b_count[7:0] != 8'd0));
 
+  // set full as the last word loads, clear on release
   always_ff @(posedge clk)
     if (rst)
       b_full <= '0;
@@ -76,7 +78,7 @@ module ekd_writer #(
   logic                             mask_write;
 
   assign mask_bank = mask_group[8];
-  assign mask_last = mask_group[7:0] == 8'd255;
+  assign mask_last = mask_group[7:0] == 8'(ekd_pkg::BEATS_PER_TILE - 1);
 
   // pick coefficients k to k+3 in lane rotation
   always_comb begin
@@ -89,6 +91,7 @@ module ekd_writer #(
     end
   end
 
+  // wait until every lane holds its share
   always_comb begin
     lanes_ready = 1'b1;
     for (int lane = 0; lane < NUM_EXPANDERS; lane++)
@@ -98,10 +101,12 @@ module ekd_writer #(
 
   assign mask_write = !freeze && !mask_full[mask_bank] && lanes_ready;
 
+  // pop what was written
   always_comb
     for (int lane = 0; lane < NUM_EXPANDERS; lane++)
       pop_count[lane] = mask_write ? lane_need[lane] : 2'd0;
 
+  // count groups of four within the limb
   always_ff @(posedge clk)
     if (rst)
       mask_group <= '0;
@@ -115,6 +120,7 @@ module ekd_writer #(
     else if (mask_write)
       lane_base <= mask_group == 14'h3FFF ? '0 : LANE_BITS'((int'(lane_base) + LANE_STEP) % NUM_EXPANDERS);
 
+  // set full as the last word loads, clear on release
   always_ff @(posedge clk)
     if (rst)
       mask_full <= '0;
@@ -143,7 +149,9 @@ module ekd_writer #(
     logic [7:0]  address;
     logic [63:0] data;
 
-    // select this port's writer
+    // Select this port's writer. A frozen b port is held only while its bank
+    // is full, because the reader may own it, and the bank being filled is
+    // never full, so b beats always land.
     if (GROUP) begin : g_mask
       assign write_access = mask_write && mask_bank == BANK;
       assign write_address = mask_group[7:0];
@@ -162,6 +170,7 @@ module ekd_writer #(
     assign read_access = read_enable && read_bank == BANK;
     assign read_address = {read_row[4:1], HALF ^ read_column[1], read_column[4:2]};
 
+    // load an access, or idle
     always_ff @(posedge clk)
       if (rst) begin
         sram_chip_enable[port] <= 1'b0;
