@@ -72,7 +72,9 @@ module ekd_writer #(
   logic                             mask_bank;
   logic                             mask_last;
   logic [LANE_BITS-1:0]             lane_base;
+  logic [NUM_EXPANDERS-1:0][3:0]    lane_hit;
   logic [NUM_EXPANDERS-1:0][1:0]    lane_need;
+  logic [NUM_EXPANDERS-1:0]         lane_ready;
   logic [3:0][31:0]                 mask_coefficient;
   logic                             lanes_ready;
   logic                             mask_write;
@@ -80,31 +82,33 @@ module ekd_writer #(
   assign mask_bank = mask_group[8];
   assign mask_last = mask_group[7:0] == 8'(ekd_pkg::BEATS_PER_TILE - 1);
 
-  // pick coefficients k to k+3 in lane rotation
-  always_comb begin
-    int unsigned lane;
-    lane_need = '0;
-    for (int j = 0; j < 4; j++) begin
-      lane = (int'(lane_base) + j) % NUM_EXPANDERS;
-      mask_coefficient[j] = fifo_head[lane][lane_need[lane][0]];
-      lane_need[lane] = lane_need[lane] + 2'd1;
+  // Coefficient k+j comes from lane (k+j) mod NUM_EXPANDERS, as entry j / NUM_EXPANDERS
+  // of that lane's FIFO head, since a lane recurs only every NUM_EXPANDERS places.
+  for (genvar lane = 0; lane < NUM_EXPANDERS; lane++) begin : g_lane
+    for (genvar j = 0; j < 4; j++) begin : g_hit
+      assign lane_hit[lane][j] = (int'(lane_base) + j) % NUM_EXPANDERS == lane;
     end
+
+    assign lane_need[lane] = 2'(lane_hit[lane][0]) + 2'(lane_hit[lane][1]) + 2'(lane_hit[lane][2]) + 2'(lane_hit[lane][3]);
+    assign lane_ready[lane] = fifo_count[lane] >= 5'(lane_need[lane]);
+    assign pop_count[lane] = mask_write ? lane_need[lane] : 2'd0;
   end
 
-  // wait until every lane holds its share
-  always_comb begin
-    lanes_ready = 1'b1;
-    for (int lane = 0; lane < NUM_EXPANDERS; lane++)
-      if (fifo_count[lane] < 5'(lane_need[lane]))
-        lanes_ready = 1'b0;
+  // merge the lanes' picks
+  for (genvar j = 0; j < 4; j++) begin : g_pick
+    logic [NUM_EXPANDERS:0][31:0] merge;
+
+    assign merge[0] = '0;
+
+    for (genvar lane = 0; lane < NUM_EXPANDERS; lane++) begin : g_merge
+      assign merge[lane + 1] = merge[lane] | (lane_hit[lane][j] ? fifo_head[lane][j / NUM_EXPANDERS] : 32'd0);
+    end
+
+    assign mask_coefficient[j] = merge[NUM_EXPANDERS];
   end
 
+  assign lanes_ready = &lane_ready;
   assign mask_write = !freeze && !mask_full[mask_bank] && lanes_ready;
-
-  // pop what was written
-  always_comb
-    for (int lane = 0; lane < NUM_EXPANDERS; lane++)
-      pop_count[lane] = mask_write ? lane_need[lane] : 2'd0;
 
   // count groups of four within the limb
   always_ff @(posedge clk)
