@@ -1,0 +1,70 @@
+# Arbon-EKD flow settings
+
+set design arbon_ekd
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Libraries
+proc kit_libs {vt corner} {
+  global lib_dir
+  set date [dict create SEQ 220123 AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120]
+  set files {}
+  dict for {group stamp} $date {
+    set name $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$stamp.lib
+    if {[file exists $name]} {
+      lappend files $name
+    } else {
+      lappend files $name.gz
+    }
+  }
+  return $files
+}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_master fakeram_256x64
+set sram_lef $platform_dir/lef/$sram_master.lef
+set sram_lib $lib_dir/$sram_master.lib
+
+# Synthesis
+set synth_vt LVT
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 4
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set synth_delay_target_ps 1000
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# Floorplan
+set core_aspect 1.5
+set core_utilization 0.54
+set core_margin 2.16
+set sram_band_width 100.0
+set sram_channel 12.0
+set sram_halo 1.08
+set pins_west {axi_*}
+set pins_east {out_*}
+set pins_north {cmd_*}
+set pins_south {clk rst_n status_* scan_*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set supply_pin_layer M9
+set rail_pitch 0.54
+set strap_pitch 5.4
+set mesh_pitch 21.6
+
+# Placement and repair
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*}
+set setup_margin 0.0
+set hold_margin 10.0
