@@ -108,7 +108,7 @@ set_io_pin_constraint -region bottom:[expr {$core_left + 12.0}]-$logic_right -pi
 # Put the clock at the southwest corner, where the clock spine ends
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$core_left + 4.0}] 0] \
   -pin_size {0.048 0.48} -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.5
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4 -min_distance_in_tracks
 
 # Insert taps and endcaps, cutting rows around the SRAMs
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

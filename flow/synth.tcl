@@ -32,7 +32,7 @@ foreach lib [concat $logic_libs [list $sram_lib]] {
 }
 
 # Elaborate the RTL
-read_slang --top $design {*}$::env(RTL_FILES)
+read_slang --top $design --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # Map to generic cells, keeping the units

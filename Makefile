@@ -1,0 +1,90 @@
+# Arbon-EKD build
+
+DESIGN := arbon_ekd
+BUILD_DIR ?= build/$(DESIGN)
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export BUILD_DIR THREADS RTL_FILES FLOW_HOME
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+OPENROAD := openroad -no_init -no_splash -exit
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: synth floorplan pdn place image check-floorplan early bench ci FORCE
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+image: $(BUILD_DIR)/4_place.png
+
+# Stage inputs, by content
+PLATFORM_TCL := flow/platform.tcl flow/settings.tcl
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(PLATFORM_TCL) constraints/arbon_ekd_func.sdc
+PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(PLATFORM_TCL)
+PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/place_report.tcl $(PLATFORM_TCL) constraints/arbon_ekd_func.sdc
+
+# Rewrite a stamp only when the hash of its inputs changes, so a stage reruns
+# on a change of content and not of date
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Fail a stage whose constraints name something that does not exist
+define check_log
+	@! grep -E '^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no matches)' $(1) || \
+	  { echo "$(1): a constraint matches nothing"; exit 1; }
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS))
+
+$(STAMPS)/floorplan.hash: $(BUILD_DIR)/1_synth.v FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+
+$(STAMPS)/pdn.hash: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call hash_inputs,$(PDN_INPUTS))
+
+$(STAMPS)/place.hash: $(BUILD_DIR)/3_pdn.odb FORCE
+	$(call hash_inputs,$(PLACE_INPUTS))
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(LOGS)
+	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@tail -4 $(BUILD_DIR)/synth_units.txt
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	$(call check_log,$(LOGS)/2_floorplan.log)
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn.hash
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+$(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+	$(call check_log,$(LOGS)/4_place.log)
+
+$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl > $(LOGS)/4_place_image.log 2>&1
+
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(BUILD_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.odb --out build/signoff/$(DESIGN).early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: bench place early check-floorplan
+
+FORCE:

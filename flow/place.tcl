@@ -1,0 +1,32 @@
+# Arbon-EKD placement
+
+source flow/platform.tcl
+read_db $build_dir/3_pdn.odb
+prepare_design
+set scan_enable_free 1
+source constraints/arbon_ekd_func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Check the constraints before spending time on placement
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops]} {
+  error "place: the constraints leave paths or registers untimed"
+}
+
+# Place
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, capacitance and fanout
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalize, repair setup at both corners, and legalize again
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build_dir/4_place.odb
+source flow/place_report.tcl
