@@ -78,21 +78,29 @@ module arbon_ekd_tb;
   int error_count = 0;
 
   // Random streams, one for each process
-  longint unsigned random_command = 64'h0;
-  longint unsigned random_axi = 64'h0;
-  longint unsigned random_sink = 64'h0;
-  longint unsigned random_test = 64'h0;
+  localparam int RANDOM_COMMAND = 0;
+  localparam int RANDOM_AXI = 1;
+  localparam int RANDOM_SINK = 2;
+  localparam int RANDOM_TEST = 3;
 
-  function automatic longint unsigned random_step(inout longint unsigned state);
+  longint unsigned random_state [4] = '{64'h0, 64'h0, 64'h0, 64'h0};
+
+  // Step the stream in place, never through an inout argument. Verilator with
+  // --output-split-cfuncs can make a variable that is read only through inout
+  // copies a local of each evaluation, which resets it at every clock edge.
+  function automatic longint unsigned random_step(input int stream);
+    longint unsigned state;
+    state = random_state[stream];
     state ^= state << 13;
     state ^= state >> 7;
     state ^= state << 17;
+    random_state[stream] = state;
     return state;
   endfunction
 
-  function automatic int random_range(inout longint unsigned state, input int low, input int high);
+  function automatic int random_range(input int stream, input int low, input int high);
     longint unsigned span = longint'(high - low + 1);
-    return low + int'(random_step(state) % span);
+    return low + int'(random_step(stream) % span);
   endfunction
 
   task automatic fail(input string message);
@@ -241,7 +249,7 @@ module arbon_ekd_tb;
     longint unsigned filler;
     packet = '0;
     packet.length = 5'd25;
-    filler = random_step(random_command);
+    filler = random_step(RANDOM_COMMAND);
 
     // Fill the ignored bits of beat 0 with noise
     packet.beats[0] = {8'h01, filler[41:0], 6'(special), filler[43:42], 6'(ordinary)};
@@ -256,7 +264,7 @@ module arbon_ekd_tb;
     longint unsigned filler;
     packet = '0;
     packet.length = 5'd5;
-    filler = random_step(random_command);
+    filler = random_step(RANDOM_COMMAND);
     packet.beats[0] = {8'h02, digit, filler[1:0], 6'(level), base};
     for (int word = 0; word < 4; word++) packet.beats[1 + word] = key_seed[64 * word +: 64];
     return packet;
@@ -267,7 +275,7 @@ module arbon_ekd_tb;
     longint unsigned filler;
     packet = '0;
     packet.length = 5'd1;
-    filler = random_step(random_command);
+    filler = random_step(RANDOM_COMMAND);
     packet.beats[0] = {opcode, filler[55:0]};
     return packet;
   endfunction
@@ -277,13 +285,13 @@ module arbon_ekd_tb;
     longint unsigned span;
     span = 64'h1_0000_0000 - 64'(MODULUS_FLOOR);
     for (int entry = 0; entry < 48; entry++)
-      moduli[entry] = MODULUS_FLOOR + 32'(random_step(random_test) % span);
+      moduli[entry] = MODULUS_FLOOR + 32'(random_step(RANDOM_TEST) % span);
     return moduli;
   endfunction
 
   function automatic logic [255:0] random_seed();
     logic [255:0] key_seed;
-    for (int word = 0; word < 4; word++) key_seed[64 * word +: 64] = random_step(random_test);
+    for (int word = 0; word < 4; word++) key_seed[64 * word +: 64] = random_step(RANDOM_TEST);
     return key_seed;
   endfunction
 
@@ -547,9 +555,9 @@ module arbon_ekd_tb;
     if (beat_index == int'(current_packet.length)) begin
       packet_finished(current_packet, current_refused);
       packet_active = 1'b0;
-      command_gap = random_range(random_command, 0, command_gap_max);
+      command_gap = random_range(RANDOM_COMMAND, 0, command_gap_max);
     end else begin
-      command_gap = random_range(random_command, 0, command_beat_gap_max);
+      command_gap = random_range(RANDOM_COMMAND, 0, command_beat_gap_max);
     end
   endtask
 
@@ -575,7 +583,7 @@ module arbon_ekd_tb;
                      axi_araddr, expected, ar_descriptor, ar_limb, ar_tile, ar_burst));
 
     // Queue the burst behind the earlier ones
-    latency = random_range(random_axi, read_latency_min, read_latency_max);
+    latency = random_range(RANDOM_AXI, read_latency_min, read_latency_max);
     request.address = axi_araddr;
     request.tile_sequence = ar_tile_sequence;
     request.burst = 4'(ar_burst);
@@ -613,7 +621,7 @@ module arbon_ekd_tb;
       read_beat = 0;
       void'(outstanding.pop_front());
     end
-    read_gap = random_range(random_axi, read_gap_min, read_gap_max);
+    read_gap = random_range(RANDOM_AXI, read_gap_min, read_gap_max);
   endtask
 
   function automatic bit read_beat_held(input burst_t head);
@@ -743,7 +751,7 @@ module arbon_ekd_tb;
     case (sink_mode)
       SINK_ALWAYS: ready = 1'b1;
       SINK_HOLD_LOW: ready = 1'b0;
-      SINK_RANDOM: ready = random_range(random_sink, 0, 99) >= sink_low_percent;
+      SINK_RANDOM: ready = random_range(RANDOM_SINK, 0, 99) >= sink_low_percent;
       default: begin
         // Stall once at each beat position, three beats apart
         if (!stall_walk_done) begin
@@ -772,7 +780,7 @@ module arbon_ekd_tb;
             sink_stall_left--;
             ready = 1'b0;
           end else begin
-            ready = random_range(random_sink, 0, 99) >= sink_low_percent;
+            ready = random_range(RANDOM_SINK, 0, 99) >= sink_low_percent;
           end
         end
       end
@@ -784,11 +792,11 @@ module arbon_ekd_tb;
   task automatic drive_arready();
     bit ready;
     case (arready_mode)
-      ARREADY_RANDOM: ready = random_range(random_axi, 0, 99) >= arready_low_percent;
+      ARREADY_RANDOM: ready = random_range(RANDOM_AXI, 0, 99) >= arready_low_percent;
       ARREADY_STRETCHES: begin
         if (arready_stretch_left == 0) begin
-          arready_stretch_left = axi_arready ? random_range(random_axi, 200, 800)
-                                             : random_range(random_axi, 1, 50);
+          arready_stretch_left = axi_arready ? random_range(RANDOM_AXI, 200, 800)
+                                             : random_range(RANDOM_AXI, 1, 50);
           ready = !axi_arready;
         end else begin
           arready_stretch_left--;
@@ -1072,8 +1080,8 @@ module arbon_ekd_tb;
 
   // Run: illegal packets
   task automatic legal_traffic(input int tiles);
-    send(descriptor_packet(40'h00_0800_0000 + (40'(random_range(random_test, 0, 255)) << 12), 0,
-                           8'(random_range(random_test, 0, 255)), random_seed()));
+    send(descriptor_packet(40'h00_0800_0000 + (40'(random_range(RANDOM_TEST, 0, 255)) << 12), 0,
+                           8'(random_range(RANDOM_TEST, 0, 255)), random_seed()));
     wait_tiles(tiles);
   endtask
 
@@ -1275,7 +1283,7 @@ module arbon_ekd_tb;
 
     $display("[%0d] reset: at random points of the traffic", cycle);
     for (int round = 0; round < 6; round++) begin
-      wait_cycles(random_range(random_test, 1, 2500));
+      wait_cycles(random_range(RANDOM_TEST, 1, 2500));
       reset_block(4);
       offer_during_reset = round % 2 == 0;
       send(configuration_packet(2, 1, moduli));
@@ -1341,10 +1349,10 @@ module arbon_ekd_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    random_command = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 8) ^ 64'd1;
-    random_axi = 64'hBF58_476D_1CE4_E5B9 ^ (64'(seed) << 8) ^ 64'd2;
-    random_sink = 64'h94D0_49BB_1331_11EB ^ (64'(seed) << 8) ^ 64'd3;
-    random_test = 64'hD6E8_FEB8_6659_FD93 ^ (64'(seed) << 8) ^ 64'd4;
+    random_state[RANDOM_COMMAND] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 8) ^ 64'd1;
+    random_state[RANDOM_AXI] = 64'hBF58_476D_1CE4_E5B9 ^ (64'(seed) << 8) ^ 64'd2;
+    random_state[RANDOM_SINK] = 64'h94D0_49BB_1331_11EB ^ (64'(seed) << 8) ^ 64'd3;
+    random_state[RANDOM_TEST] = 64'hD6E8_FEB8_6659_FD93 ^ (64'(seed) << 8) ^ 64'd4;
     build_keccak_tables();
     $display("[0] test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
     fork
