@@ -41,7 +41,7 @@ endef
 
 # Fail a stage whose constraints name something that does not exist
 define check_log
-	@! grep -E '^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no matches)' $(1) || \
+	@! grep -E '^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' $(1) || \
 	  { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
@@ -60,7 +60,7 @@ $(STAMPS)/place.hash: $(BUILD_DIR)/3_pdn.odb FORCE
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.hash
 	@mkdir -p $(LOGS)
 	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
-	@tail -4 $(BUILD_DIR)/synth_units.txt
+	@cat $(BUILD_DIR)/synth_units_summary.txt
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
@@ -73,14 +73,15 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 	$(call check_log,$(LOGS)/4_place.log)
 
-$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl > $(LOGS)/4_place_image.log 2>&1
+$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/image.tcl flow/image.py
+	$(OPENROAD) flow/image.tcl > $(LOGS)/4_place_image.log 2>&1
+	klayout -zz -r flow/image.py 2>&1 | tee -a $(LOGS)/4_place_image.log
 
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(BUILD_DIR)/4_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.odb --out build/signoff/$(DESIGN).early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/4_place.odb --out build/signoff/$(DESIGN).early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench

@@ -7,7 +7,7 @@ set report $build_dir/reports/4_place_timing.txt
 set icg_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
 set sram_cells [get_cells -filter "ref_name == $sram_master"]
 set groups [list \
-  "Keccak round"            [list -to [get_cells g_lane*u_expander.g_state*]] \
+  "Keccak round"            [list -to [get_cells g_lane*u_expander.g_state*.lane*]] \
   "stall to clock gates"    [list -from [get_cells u_out.freeze*] -to $icg_enables] \
   "credit loop"             [list -from [get_cells u_fetch.credits*] -to [get_cells u_fetch.*]] \
   "compare and push"        [list -from [get_cells g_lane*u_sampler.*] -to [get_cells g_lane*u_sampler.*]] \
@@ -18,7 +18,7 @@ set groups [list \
 
 # Write the worst path of each group at SS
 set handle [open $report w]
-puts $handle [format "%-24s %10s  %s" group "slack (ps)" "start -> end"]
+puts $handle [format "%-24s %10s  %s" group "slack (ps)" "endpoint"]
 foreach {name selection} $groups {
   set paths [find_timing_paths {*}$selection -path_delay max -scenes ss -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -26,8 +26,7 @@ foreach {name selection} $groups {
     continue
   }
   set path [lindex $paths 0]
-  puts $handle [format "%-24s %10s  %s -> %s" $name [sta::format_time [$path slack] 1] \
-    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  puts $handle [format "%-24s %10s  %s" $name [sta::format_time [$path slack] 1] [get_full_name [$path pin]]]
 }
 close $handle
 foreach {name selection} $groups {

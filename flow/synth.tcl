@@ -63,8 +63,26 @@ abc -D $synth_delay_target_ps -constr $constraint_file {*}$liberty_args {*}$dont
 setundef -zero
 opt_clean -purge
 
-# Count cells by unit
-tee -o $build_dir/synth_units.txt stat {*}$stat_args
+# Count cells by unit, adding up each unit's own modules
+tee -q -o $build_dir/synth_units.txt stat {*}$stat_args
+set unit_cells [dict create]
+set unit ""
+set handle [open $build_dir/synth_units.txt]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^=== (\S+) ===$} $line -> module]} {
+    set unit top
+    regexp {\$arbon_ekd\.((?:g_\w+\[\d+\]\.)?u_[a-z_]+)} $module -> unit
+  } elseif {$unit ne "" && [regexp {^\s+(\d+)\s+\S+\s+cells$} $line -> count]} {
+    dict incr unit_cells $unit $count
+    set unit ""
+  }
+}
+close $handle
+set handle [open $build_dir/synth_units_summary.txt w]
+dict for {unit count} [lsort -stride 2 -index 0 $unit_cells] {
+  puts $handle [format "%-24s %7d" $unit $count]
+}
+close $handle
 
 # Flatten and finish
 flatten
