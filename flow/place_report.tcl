@@ -40,11 +40,12 @@ report_tns -max -digits 1 >> $summary
 report_worst_slack -min -digits 1 >> $summary
 report_checks -path_delay max -scenes ss -format end -group_path_count 5 -digits 1 >> $summary
 report_checks -path_delay min -scenes ff -format end -group_path_count 5 -digits 1 >> $summary
-report_design_area >> $summary
 set slvt 0
 set cells 0
+set used_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  set used_area [expr {$used_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
     continue
   }
@@ -53,8 +54,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr slvt
   }
 }
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set handle [open $summary a]
 puts $handle [format "placed cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+puts $handle [format "core %.2f x %.2f um, utilization %.1f%% with taps and SRAMs" \
+  [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] [expr {100.0 * $used_area / $core_area}]]
 close $handle
 puts [exec cat $report]
 puts [exec cat $summary]
