@@ -84,7 +84,7 @@ early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/4_place.odb --out build/signoff/$(DESIGN).early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).bench
 
 ci: bench place early check-floorplan
 
