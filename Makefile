@@ -73,9 +73,10 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 	$(call check_log,$(LOGS)/4_place.log)
 
-$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/image.tcl flow/image.py
-	$(OPENROAD) flow/image.tcl > $(LOGS)/4_place_image.log 2>&1
-	klayout -zz -r flow/image.py 2>&1 | tee -a $(LOGS)/4_place_image.log
+# Draw any stage database, such as 6_final.png from 6_final.odb
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/image.tcl flow/image.py
+	IMAGE_DB=$< $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOGS)/$*_image.log
+	IMAGE_DB=$< klayout -zz -r flow/image.py 2>&1 | tee -a $(LOGS)/$*_image.log
 
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
