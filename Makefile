@@ -16,7 +16,7 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: synth floorplan pdn place image check-floorplan early bench ci FORCE
+.PHONY: synth floorplan pdn place image check-floorplan scan-sim early bench ci FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -29,7 +29,7 @@ PLATFORM_TCL := flow/platform.tcl flow/settings.tcl
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(PLATFORM_TCL) constraints/arbon_ekd_func.sdc
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(PLATFORM_TCL)
-PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/place_report.tcl $(PLATFORM_TCL) constraints/arbon_ekd_func.sdc
+PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/place_report.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(PLATFORM_TCL) constraints/arbon_ekd_func.sdc
 
 # Rewrite a stamp only when the hash of its inputs changes, so a stage reruns
 # on a change of content and not of date
@@ -80,6 +80,9 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/image.tcl flow/image.py
 
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+scan-sim: $(BUILD_DIR)/4_place.odb scripts/scan_shift_sim.tcl scripts/scan_shift_sim.sv
+	$(OPENROAD) scripts/scan_shift_sim.tcl
 
 early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/4_place.odb --out build/signoff/$(DESIGN).early

@@ -3,6 +3,10 @@
 source flow/platform.tcl
 read_db $build_dir/3_pdn.odb
 prepare_design
+
+# Swap the flops for scan flops before placement sees them
+source flow/scan_swap.tcl
+
 set scan_enable_free 1
 source constraints/arbon_ekd_func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,6 +18,9 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -n
 
 # Place
 global_placement -timing_driven -density $place_density
+
+# Stitch the chains along the placement
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout

@@ -61,6 +61,17 @@ set rail_pitch 0.54
 set strap_pitch 5.4
 set mesh_pitch 21.6
 
+# Scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_count 8
+set scan_flop_pattern {^DFFHQN(x\d)(_ASAP7_75t_\w+)$}
+set scan_sequential_cells {DFF* DHL* DLL* SDFL*}
+# Each chain snakes through its strip in an even number of columns, so it
+# starts and ends at the south edge, where the scan ports are
+set scan_strip_columns 10
+
 # Placement and repair
 set signal_layers M2-M7
 set clock_layers M4-M7
