@@ -50,7 +50,7 @@
       "+test=vectors",
       "+test=stalls +seed=2",
       "+test=reset +seed=3",
-      "+test=axi_slow +seed=4"
+      "+test=table"
     ],
     "timescale": "1ns/1ps"
   },

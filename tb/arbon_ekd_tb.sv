@@ -156,37 +156,57 @@ module arbon_ekd_tb;
     end
   endtask
 
+  // Work on an unpacked copy of the lanes, because indexing the packed state
+  // costs more than the rounds themselves in the simulator.
   function automatic keccak_state_t keccak_permute(input keccak_state_t state);
+    logic [63:0] lane [25];
+    logic [63:0] moved [25];
     logic [63:0] column [5];
     logic [63:0] mixed [5];
-    keccak_state_t moved;
+    for (int index = 0; index < 25; index++) lane[index] = state[index];
     for (int round = 0; round < 24; round++) begin
       // Theta
       for (int x = 0; x < 5; x++)
-        column[x] = state[x] ^ state[x + 5] ^ state[x + 10] ^ state[x + 15] ^ state[x + 20];
+        column[x] = lane[x] ^ lane[x + 5] ^ lane[x + 10] ^ lane[x + 15] ^ lane[x + 20];
       for (int x = 0; x < 5; x++)
         mixed[x] = column[(x + 4) % 5] ^ rotate_left(column[(x + 1) % 5], 1);
-      for (int lane = 0; lane < 25; lane++)
-        state[lane] = state[lane] ^ mixed[lane % 5];
+      for (int index = 0; index < 25; index++)
+        lane[index] = lane[index] ^ mixed[index % 5];
 
       // Rho and pi
       for (int x = 0; x < 5; x++)
         for (int y = 0; y < 5; y++)
-          moved[y + 5 * ((2 * x + 3 * y) % 5)] = rotate_left(state[x + 5 * y], rotation[x + 5 * y]);
+          moved[y + 5 * ((2 * x + 3 * y) % 5)] = rotate_left(lane[x + 5 * y], rotation[x + 5 * y]);
 
       // Chi
       for (int x = 0; x < 5; x++)
         for (int y = 0; y < 5; y++)
-          state[x + 5 * y] = moved[x + 5 * y] ^ (~moved[(x + 1) % 5 + 5 * y] & moved[(x + 2) % 5 + 5 * y]);
+          lane[x + 5 * y] = moved[x + 5 * y] ^ (~moved[(x + 1) % 5 + 5 * y] & moved[(x + 2) % 5 + 5 * y]);
 
       // Iota
-      state[0] = state[0] ^ round_constant[round];
+      lane[0] = lane[0] ^ round_constant[round];
     end
+    for (int index = 0; index < 25; index++) state[index] = lane[index];
+    return state;
+  endfunction
+
+  // Absorb the 35-byte message of one lane with SHAKE128 padding
+  function automatic keccak_state_t lane_message(input logic [255:0] key_seed, input logic [7:0] digit,
+                                                 input logic [5:0] limb, input int lane);
+    keccak_state_t state;
+    state = '0;
+    for (int word = 0; word < 4; word++) state[word] = key_seed[64 * word +: 64];
+    state[4] = {32'h0, 8'h1F, 8'(lane), 2'b00, limb, digit};
+    state[20] = 64'h8000_0000_0000_0000;
     return state;
   endfunction
 
   // Mask of one limb
+  localparam longint NO_CANDIDATE_ABOVE = 64'h2_0000_0000;
+
   int unsigned mask_value [LIMB_COEFFICIENTS];
+  longint nearest_below = -1;
+  longint nearest_above = NO_CANDIDATE_ABOVE;
 
   task automatic generate_mask(input logic [255:0] key_seed, input logic [7:0] digit,
                                input logic [5:0] limb, input logic [31:0] modulus);
@@ -194,28 +214,45 @@ module arbon_ekd_tb;
     keccak_state_t output_block;
     logic [31:0] candidate;
     int coefficient;
+    nearest_below = -1;
+    nearest_above = NO_CANDIDATE_ABOVE;
     for (int lane = 0; lane < NUM_EXPANDERS; lane++) begin
-      // Absorb the 35-byte message with SHAKE128 padding
-      state = '0;
-      for (int word = 0; word < 4; word++) state[word] = key_seed[64 * word +: 64];
-      state[4] = {32'h0, 8'h1F, 8'(lane), 2'b00, limb, digit};
-      state[20] = 64'h8000_0000_0000_0000;
+      state = lane_message(key_seed, digit, limb, lane);
 
-      // Squeeze and sample
+      // Squeeze and sample, noting the consumed candidates nearest the modulus
       coefficient = lane;
       while (coefficient < LIMB_COEFFICIENTS) begin
         output_block = keccak_permute(state);
         state = output_block;
         for (int candidate_index = 0; candidate_index < 42; candidate_index++) begin
           candidate = output_block[candidate_index / 2][32 * (candidate_index % 2) +: 32];
-          if (candidate < modulus && coefficient < LIMB_COEFFICIENTS) begin
-            mask_value[coefficient] = candidate;
-            coefficient += NUM_EXPANDERS;
+          if (coefficient < LIMB_COEFFICIENTS) begin
+            if (candidate < modulus) begin
+              mask_value[coefficient] = candidate;
+              coefficient += NUM_EXPANDERS;
+              if (longint'(candidate) > nearest_below) nearest_below = longint'(candidate);
+            end else if (longint'(candidate) < nearest_above) begin
+              nearest_above = longint'(candidate);
+            end
           end
         end
       end
     end
   endtask
+
+  // Count the modulus bits whose flip changes the decision on a consumed candidate
+  function automatic int detectable_bits(input longint modulus, input longint below, input longint above);
+    int count;
+    count = 0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (modulus[bit_index]) begin
+        if (below >= 0 && modulus - below <= (64'd1 << bit_index)) count++;
+      end else if (above - modulus < (64'd1 << bit_index)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   // b data of the memory model
   function automatic logic [31:0] b_word(input logic [39:0] address);
@@ -293,6 +330,60 @@ module arbon_ekd_tb;
     logic [255:0] key_seed;
     for (int word = 0; word < 4; word++) key_seed[64 * word +: 64] = random_step(RANDOM_TEST);
     return key_seed;
+  endfunction
+
+  // Place each modulus between two candidates that its limb always consumes. The
+  // first 32,768 candidates of a lane are consumed under any modulus, because the
+  // lane's quota cannot be met sooner.
+  function automatic modulus_table_t boundary_moduli(input logic [255:0] key_seed, input logic [7:0] digit);
+    modulus_table_t moduli;
+    keccak_state_t state;
+    logic [63:0] rate [21];
+    int unsigned high [$];
+    logic [31:0] candidate;
+    longint below;
+    longint above;
+    longint first;
+    longint last;
+    int score;
+    int best;
+    for (int entry = 0; entry < 48; entry++) begin
+      // Collect the consumed candidates near the top of both lanes
+      high.delete();
+      for (int lane = 0; lane < NUM_EXPANDERS; lane++) begin
+        state = lane_message(key_seed, digit, 6'(entry), lane);
+        for (int index = 0; index < LIMB_COEFFICIENTS / NUM_EXPANDERS; index++) begin
+          if (index % 42 == 0) begin
+            state = keccak_permute(state);
+            for (int word = 0; word < 21; word++) rate[word] = state[word];
+          end
+          candidate = rate[(index % 42) / 2][32 * (index % 2) +: 32];
+          if (candidate >= MODULUS_FLOOR - 32'd1) high.push_back(candidate);
+        end
+      end
+      high.sort();
+
+      // Score every modulus in a narrow gap, and both ends of a wide one
+      best = -1;
+      moduli[entry] = MODULUS_FLOOR;
+      for (int index = 0; index < high.size(); index++) begin
+        below = longint'(high[index]);
+        above = (index + 1 < high.size()) ? longint'(high[index + 1]) : NO_CANDIDATE_ABOVE;
+        if (above == below) continue;
+        first = below + 1;
+        last = (above > 64'hFFFF_FFFF) ? 64'hFFFF_FFFF : above;
+        if (first < longint'(MODULUS_FLOOR)) first = longint'(MODULUS_FLOOR);
+        for (longint modulus = first; modulus <= last; modulus++) begin
+          if (last - first > 64 && modulus == first + 1) modulus = last;
+          score = detectable_bits(modulus, below, above);
+          if (score > best) begin
+            best = score;
+            moduli[entry] = 32'(modulus);
+          end
+        end
+      end
+    end
+    return moduli;
   endfunction
 
   // Reference of the command decoder
@@ -635,6 +726,20 @@ module arbon_ekd_tb;
     return cycle < hold_release[head.tile_sequence];
   endfunction
 
+  // Detectable modulus bits
+  bit count_detectable = 1'b0;
+  int detectable_total = 0;
+  int detectable_entries = 0;
+
+  task automatic note_detectable_bits(input logic [31:0] modulus);
+    int count;
+    count = detectable_bits(longint'(modulus), nearest_below, nearest_above);
+    detectable_total += count;
+    detectable_entries++;
+    $display("[%0d] entry %0d modulus %08h: %0d of 32 bit flips detectable, nearest candidates %09h and %09h",
+             cycle, out_limb, modulus, count, nearest_below, nearest_above);
+  endtask
+
   // Expected output
   task automatic prepare_tile();
     descriptor_t descriptor;
@@ -642,6 +747,7 @@ module arbon_ekd_tb;
     descriptor = descriptors[out_descriptor];
     if (mask_descriptor != out_descriptor || mask_limb != out_limb) begin
       generate_mask(descriptor.key_seed, descriptor.digit, 6'(out_limb), descriptor.moduli[out_limb]);
+      if (count_detectable) note_detectable_bits(descriptor.moduli[out_limb]);
       mask_descriptor = out_descriptor;
       mask_limb = out_limb;
     end
@@ -1345,6 +1451,25 @@ module arbon_ekd_tb;
     if (vector_mismatches != 0) fail("vector file and bench reference disagree");
   endtask
 
+  // Run: modulus table boundaries
+  task automatic run_table();
+    modulus_table_t moduli;
+    logic [255:0] key_seed;
+    logic [7:0] digit;
+    watchdog_limit = 1600000;
+    key_seed = random_seed();
+    digit = 8'(random_range(RANDOM_TEST, 0, 255));
+    $display("[%0d] table: choosing each modulus between two candidates of its limb", cycle);
+    moduli = boundary_moduli(key_seed, digit);
+    count_detectable = 1'b1;
+    $display("[%0d] table: Q 1, P 47, level 0, every table entry in one descriptor", cycle);
+    send(configuration_packet(1, 47, moduli));
+    send(descriptor_packet(40'h3A_0000_0000, 0, digit, key_seed));
+    wait_descriptors(1);
+    $display("[%0d] table: %0d of %0d modulus bit flips detectable", cycle, detectable_total, 48 * 32);
+    if (detectable_entries != 48) fail($sformatf("%0d table entries counted, expected 48", detectable_entries));
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -1371,6 +1496,7 @@ module arbon_ekd_tb;
       "config_active": run_config_active();
       "reset": run_reset();
       "vectors": run_vectors();
+      "table": run_table();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
