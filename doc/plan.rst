@@ -124,6 +124,63 @@ The stall registers themselves are cleared by reset.
 Every flop becomes a scan flop in the layout, in eight chains of balanced length on ``scan_in`` and ``scan_out``.
 The flow's own constraints leave ``scan_en`` free so that shift paths get hold repair; the sign-off modes fix it by case analysis.
 
+Floorplan
+---------
+
+The outline follows from the synthesized area.
+Trial synthesis gives 13,575 um2 of cells and SRAMs, of which the eight SRAMs take 5,618 um2 (16.72 x 42 um each).
+At 54% starting utilization the core needs 25,140 um2, which at 1.5:1 gives a core of about 195 x 130 um inside a die about 2 um larger on each side.
+
+================================ =========================================================
+Region                           Contents
+================================ =========================================================
+East 100 um, along the north     b banks 0 and 1 (SRAMs 0 to 3), flush with the north edge
+East 100 um, along the south     Mask banks 0 and 1 (SRAMs 4 to 7), flush with the south edge
+Channel between the SRAM rows    Reader and output stage, ending at the east edge (about 46 um high)
+West 95 um                       Expanders and samplers, fetch controller at the west edge,
+                                 command decoder and modulus table toward the north edge
+================================ =========================================================
+
+A bank is a facing pair of SRAMs: the left one mirrored and the right one upright, so both pin edges face a shared 12 um channel that holds the bank's port registers.
+A bank is then 45.4 um wide, and two banks and the gap between them fill the east 100 um.
+Each SRAM has a 1.08 um keep-out for standard cells.
+
+Pins follow the data flow: ``out_*`` on the east edge and ``axi_*`` on the west edge on M4, ``cmd_*`` on the north edge and the clock, reset, status and scan pins on the south edge on M5, with ``clk`` at the southwest corner.
+
+Timing budgets
+--------------
+
+The port budgets are the outside delays of the specification, counted from the mean clock arrival at the registers.
+Every port is registered at the block edge, so the time left inside is the period less the outside delay and the setup uncertainty.
+
+=============== ============= ============== ===============================================
+Interface       Outside (ps)  Inside (ps)    Inside path
+=============== ============= ============== ===============================================
+Output stream   350           620            ``out_ready`` to the output, skid and stall registers
+Command stream  450           520            ``cmd_valid`` and ``cmd_data`` to the port register
+AXI read        550           420            ``axi_arready`` to the AR register, R beat to the R register
+Reset, status   500           470            ``rst_n`` to the first reset register and the handshake registers
+=============== ============= ============== ===============================================
+
+The longest internal paths are designed to close in one cycle at SS: the Keccak round (about nine gate levels and the load select), the stall net to a few hundred clock-gate enables, the fetch credit loop, the modulus compare and FIFO push, and the SRAM read (218 ps clock to output plus 10% for its typical-only view) through the select into the output register.
+Placed timing at SS with 5% OCV and 30 ps setup uncertainty must be within 50 ps of the period before the flow goes past placement.
+
+Clock
+~~~~~
+
+The clock pin sits at the southwest corner, and the farthest registers and SRAM clock gates lie about 325 um of Manhattan distance away at the northeast corner.
+The tree is built from the pin over every register, clock gate and SRAM clock gate, with clock wires estimated on M5 and double width and spacing on its root nets.
+Its targets at SS are an insertion delay of at most 350 ps and a skew of at most 80 ps.
+
+Power
+-----
+
+Signals use M1 to M7.
+Rails on M1 and M2 are strapped on M5 and M6, and a mesh on M8 and M9 carries the supply over the whole block, with the supply pins on M9.
+M5 straps over each SRAM reach its M4 supply pins.
+Static IR drop must stay within 3% of the supply on each rail.
+In the power and IR runs each SRAM counts at least 2.5 mW at full rate, 20 mW for the eight.
+
 Unit interfaces
 ---------------
 
