@@ -191,23 +191,23 @@ Every unit takes ``clk`` and its own internal reset ``rst``.
 Command decoder ``ekd_cmd``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================== ===== ============ ===============================================
-Signal              Dir   Width        Function
-=================== ===== ============ ===============================================
-rst_n               in    1            Raw reset for ``cmd_ready`` and ``status_error``
-cmd_*               port               Command stream
-status_error        out   1            Sticky refusal flag
-slot_valid          out   [1:0]        Slot holds an accepted descriptor
-slot_base           out   [1:0][39:0]  Base address
-slot_level          out   [1:0][5:0]   Level L
-slot_digit          out   [1:0][7:0]   Digit
-slot_seed           out   [1:0][255:0] Seed
-slot_release        in    1            Oldest slot is done (pulse from the reader)
-ordinary_limbs      out   [5:0]        Q in force
-special_limbs       out   [5:0]        P in force
-table_load          out   1            Copy the staging moduli into the table (pulse)
-table_moduli        out   [47:0][31:0] Staging moduli
-=================== ===== ============ ===============================================
+=================== ===== ====================== ===============================================
+Signal              Dir   Width                  Function
+=================== ===== ====================== ===============================================
+rst_n               in    1                      Raw reset for ``cmd_ready`` and ``status_error``
+cmd_*               port                         Command stream
+status_error        out   1                      Sticky refusal flag
+slot_valid          out   [1:0]                  Slot holds an accepted descriptor
+slot_base           out   [1:0][39:0]            Base address
+slot_level          out   [1:0][5:0]             Level L
+slot_digit          out   [1:0][7:0]             Digit
+slot_seed           out   [1:0][255:0]           Seed
+slot_release        in    1                      Oldest slot is done (pulse from the reader)
+ordinary_limbs      out   [5:0]                  Q in force
+special_limbs       out   [5:0]                  P in force
+table_load          out   1                      Copy the staging moduli into the table (pulse)
+table_moduli        out   [47:0][31:0]           Staging moduli
+=================== ===== ====================== ===============================================
 
 Slots are filled in order 0, 1, 0, ... and released in the same order.
 Every consumer starts at slot 0 after reset and steps to the other slot after a slot's last limb.
@@ -221,20 +221,19 @@ Limb walk
 Fetch controller ``ekd_fetch``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================== ===== ============ ===============================================
-Signal              Dir   Width        Function
-=================== ===== ============ ===============================================
-rst_n               in    1            Raw reset for ``axi_arvalid`` and ``axi_rready``
-axi_*               port               AXI read master
-slot_valid, _base,  in                 Slot broadcast
-_level
-ordinary_limbs,     in    [5:0]        Q and P
-special_limbs
-credit_return       in    1            A b bank was freed: 256 beats of credit
-beat_valid          out   1            R register holds a beat
-beat_data           out   [127:0]      Its data
-beat_error          out   1            Its response was SLVERR or DECERR
-=================== ===== ============ ===============================================
+=================== ===== ====================== ===============================================
+Signal              Dir   Width                  Function
+=================== ===== ====================== ===============================================
+rst_n               in    1                      Raw reset for ``axi_arvalid`` and ``axi_rready``
+axi_*               port                         AXI read master
+slot_*              in                           Slot broadcast (valid, base, level)
+ordinary_limbs      in    [5:0]                  Q
+special_limbs       in    [5:0]                  P
+credit_return       in    1                      A b bank was freed: 256 beats of credit
+beat_valid          out   1                      R register holds a beat
+beat_data           out   [127:0]                Its data
+beat_error          out   1                      Its response was SLVERR or DECERR
+=================== ===== ====================== ===============================================
 
 A burst is issued when the credit count covers 16 beats and the two-entry AR queue is not full, and the credit count is updated in the same cycle.
 The AR output register loads from the queue on the handshake alone.
@@ -244,40 +243,39 @@ Mask expander ``ekd_expander``
 
 Parameters ``LANE`` and ``NUM_EXPANDERS``.
 
-=================== ===== ============ ===============================================
-Signal              Dir   Width        Function
-=================== ===== ============ ===============================================
-freeze              in    1            Stall from the output stage
-scan_en             in    1            Clock-gate test enable
-slot_valid, _seed,  in                 Slot broadcast
-_digit, _level
-ordinary_limbs,     in    [5:0]        Q and P
-special_limbs
-limb_index          out   [5:0]        Limb being generated, held for the limb
-limb_start          out   1            First cycle of a new limb (pulse)
-candidate_valid     out   1            Squeeze buffer holds a word
-candidate_data      out   [63:0]       Two candidates, the earlier in bits 31:0
-candidate_take      in    1            Sampler takes the word
-limb_done           in    1            Quota met: drop the buffer and go on
-=================== ===== ============ ===============================================
+=================== ===== ====================== ===============================================
+Signal              Dir   Width                  Function
+=================== ===== ====================== ===============================================
+freeze              in    1                      Stall from the output stage
+scan_en             in    1                      Clock-gate test enable
+slot_*              in                           Slot broadcast (valid, seed, digit, level)
+ordinary_limbs      in    [5:0]                  Q
+special_limbs       in    [5:0]                  P
+limb_index          out   [5:0]                  Limb being generated, held for the limb
+limb_start          out   1                      First cycle of a new limb (pulse)
+candidate_valid     out   1                      Squeeze buffer holds a word
+candidate_data      out   [63:0]                 Two candidates, the earlier in bits 31:0
+candidate_take      in    1                      Sampler takes the word
+limb_done           in    1                      Quota met: drop the buffer and go on
+=================== ===== ====================== ===============================================
 
 Sampler ``ekd_sampler``
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Parameter ``QUOTA``, the lane's coefficients a limb.
 
-=================== ===== ============ ===============================================
-Signal              Dir   Width        Function
-=================== ===== ============ ===============================================
-freeze, scan_en     in    1            As above
-candidate_*         in/out             From the expander
-limb_start          in    1            Latch the modulus, clear the count
-modulus             in    [31:0]       Table entry of ``limb_index``
-limb_done           out   1            Quota pushed, held until ``limb_start``
-fifo_count          out   [4:0]        Entries in the lane FIFO
-fifo_head           out   [1:0][31:0]  Oldest entry in [0], next in [1]
-pop_count           in    [1:0]        Entries taken by the mask writer
-=================== ===== ============ ===============================================
+=================== ===== ====================== ===============================================
+Signal              Dir   Width                  Function
+=================== ===== ====================== ===============================================
+freeze, scan_en     in    1                      As above
+candidate_*         both                         From the expander
+limb_start          in    1                      Latch the modulus, clear the count
+modulus             in    [31:0]                 Table entry of ``limb_index``
+limb_done           out   1                      Quota pushed, held until ``limb_start``
+fifo_count          out   [4:0]                  Entries in the lane FIFO
+fifo_head           out   [1:0][31:0]            Oldest entry in [0], next in [1]
+pop_count           in    [1:0]                  Entries taken by the mask writer
+=================== ===== ====================== ===============================================
 
 The sampler takes a word only when the FIFO can hold every candidate already in its compare and push stages plus two more.
 
@@ -290,65 +288,64 @@ It loads all 48 entries from ``table_moduli`` on ``table_load`` and has one comb
 Writers ``ekd_writer``
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=================== ===== ============ ===============================================
-Signal              Dir   Width        Function
-=================== ===== ============ ===============================================
-freeze, scan_en     in    1            As above
-beat_*              in                 From the fetch R register
-fifo_count,         in                 From each sampler
-fifo_head
-pop_count           out   [NE-1:0][1:0] To each sampler
-read_enable         in    1            Reader's read this cycle
-read_bank           in    1            Bank read in both groups
-read_row            in    [4:0]        Even row r; rows r and r+1 are read
-read_column         in    [4:0]        Column c
-bank_release        in    1            The reader freed ``release_bank`` (pulse)
+=================== ===== ====================== ===============================================
+Signal              Dir   Width                  Function
+=================== ===== ====================== ===============================================
+freeze, scan_en     in    1                      As above
+beat_*              in                           From the fetch R register
+fifo_*              in                           Count and head of each lane FIFO
+pop_count           out   [NE-1:0][1:0]           To each sampler
+read_enable         in    1                      Reader's read this cycle
+read_bank           in    1                      Bank read in both groups
+read_row            in    [4:0]                  Even row r; rows r and r+1 are read
+read_column         in    [4:0]                  Column c
+bank_release        in    1                      The reader freed ``release_bank`` (pulse)
 release_bank        in    1
-b_full, mask_full   out   [1:0]        Bank holds a whole tile
-b_error             out   [1:0]        Bank's b data had an error response
-sram_clock_enable   out   [7:0]        To each SRAM's clock gate
+b_full, mask_full   out   [1:0]                  Bank holds a whole tile
+b_error             out   [1:0]                  Bank's b data had an error response
+sram_clock_enable   out   [7:0]                  To each SRAM's clock gate
 sram_chip_enable    out   [7:0]
 sram_write_enable   out   [7:0]
 sram_address        out   [7:0][7:0]
 sram_write_data     out   [7:0][63:0]
-=================== ===== ============ ===============================================
+=================== ===== ====================== ===============================================
 
 Reader ``ekd_reader``
 ~~~~~~~~~~~~~~~~~~~~~
 
-=================== ===== ============ ===============================================
-Signal              Dir   Width        Function
-=================== ===== ============ ===============================================
-freeze              in    1            As above
-slot_valid, _level  in                 Slot broadcast, for the limb walk
-ordinary_limbs,     in    [5:0]        Q and P
-special_limbs
-b_full, mask_full,  in    [1:0]        Bank state
-b_error
-read_*              out                Read request to the port registers
-bank_release,       out   1            Bank freed (pulse), and which
-release_bank
-credit_return       out   1            Same as ``bank_release``, to the fetch controller
-slot_release        out   1            Last tile of a descriptor left the SRAMs (pulse)
-sram_read_data      in    [7:0][63:0]  SRAM outputs
-beat_valid          out   1            Selected beat is on ``beat_data``
-beat_data           out   [127:0]      Selected beat
-beat_tag            out   [7:0]        Its tag
-=================== ===== ============ ===============================================
+=================== ===== ====================== ===============================================
+Signal              Dir   Width                  Function
+=================== ===== ====================== ===============================================
+freeze              in    1                      As above
+slot_*              in                           Slot broadcast (valid, level), for the limb walk
+ordinary_limbs      in    [5:0]                  Q
+special_limbs       in    [5:0]                  P
+b_full, mask_full   in    [1:0]                  Bank state
+b_error             in    [1:0]                  Bank's error flag
+read_*              out                          Read request to the port registers
+bank_release        out   1                      Bank freed (pulse)
+release_bank        out   1                      Which bank
+credit_return       out   1                      Same as ``bank_release``, to the fetch controller
+slot_release        out   1                      Last tile of a descriptor left the SRAMs (pulse)
+sram_read_data      in    [7:0][63:0]            SRAM outputs
+beat_valid          out   1                      Selected beat is on ``beat_data``
+beat_data           out   [127:0]                Selected beat
+beat_tag            out   [7:0]                  Its tag
+=================== ===== ====================== ===============================================
 
 ``beat_valid`` means that the word on the SRAM outputs is new and has not yet been taken, and it is held while frozen.
 
 Output stage ``ekd_out``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================== ===== ============ ===============================================
-Signal              Dir   Width        Function
-=================== ===== ============ ===============================================
-rst_n               in    1            Raw reset for ``out_valid``
-beat_*              in                 From the reader
-out_*               port               Output stream
-freeze              out   [FREEZE_COPIES-1:0] Stall copies, one register each
-=================== ===== ============ ===============================================
+=================== ===== ====================== ===============================================
+Signal              Dir   Width                  Function
+=================== ===== ====================== ===============================================
+rst_n               in    1                      Raw reset for ``out_valid``
+beat_*              in                           From the reader
+out_*               port                         Output stream
+freeze              out   [FREEZE_COPIES-1:0]    Stall copies, one register each
+=================== ===== ====================== ===============================================
 
 A beat moves in from the reader at an edge where ``beat_valid`` is high and the stage's own stall copy is clear.
 The output register takes the incoming beat when it is empty or its beat is taken, unless the skid register is full, in which case it takes the skid's beat.

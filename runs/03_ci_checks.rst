@@ -1,4 +1,8 @@
 CI checks seen to fail
+======================
+
+Each failure that CI must catch in the flow was planted once in a scratch checkout of commit 5e93791, with its own build folder, and the flow stopped as it should.
+
 .. list-table::
    :header-rows: 1
 
