@@ -203,6 +203,185 @@ if {$max_layer > [[$tech findLayer M7] getRoutingLevel] || $min_layer < [[$tech 
   fail "the database routes signals from level $min_layer to $max_layer, outside M2 to M7"
 }
 
+# Scan chains
+proc buffer_like {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc single_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {($direction eq "input" && [$iterm isInputSignal]) ||
+        ($direction eq "output" && [$iterm isOutputSignal])} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# List what a net reaches through buffers and inverters, each load as a port
+# or pin with its inversion
+proc net_loads {net {inverted 0}} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads [list port $bterm $inverted]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output NULL
+    if {[buffer_like $inst]} {
+      set output [single_pin $inst output]
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      lappend loads [list pin $iterm $inverted]
+      continue
+    }
+    set through [string match INV* [[$inst getMaster] getName]]
+    lappend loads {*}[net_loads [$output getNet] [expr {$inverted ^ $through}]]
+  }
+  return $loads
+}
+
+# Name the input port that drives a net through buffers and inverters, with
+# the inversion, or return nothing
+proc driving_port {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![buffer_like $driver]} {
+      return {}
+    }
+    set inverted [expr {$inverted ^ [string match INV* [[$driver getMaster] getName]]}]
+    set net [[single_pin $driver input] getNet]
+  }
+  return {}
+}
+
+proc scan_input {iterm} {
+  return [expr {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"}]
+}
+
+# Find every flop and clock gate
+set flops {}
+set gates {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    lappend gates $inst
+  } elseif {[string match SDF* $master_name] || [string match DFF* $master_name] ||
+            [string match DHL* $master_name] || [string match DLL* $master_name]} {
+    lappend flops $inst
+    if {![string match SDFH* $master_name]} {
+      fail "[$inst getName] is a $master_name, not a scan flop"
+    }
+  }
+}
+
+# Check scan_en on every flop's SE and every clock gate's test enable
+set scan_enable_misses 0
+foreach inst [concat $flops $gates] {
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" ||
+      [driving_port [$pin getNet]] ne [list $scan_enable_port 0]} {
+    incr scan_enable_misses
+    if {$scan_enable_misses <= 5} {
+      fail "SE of [$inst getName] is not on $scan_enable_port"
+    }
+  }
+}
+if {$scan_enable_misses > 5} {
+  fail "[expr {$scan_enable_misses - 5}] more SE pins are not on $scan_enable_port"
+}
+
+# Follow each chain from scan_in through SI and QN to scan_out
+array set on_chain {}
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set scan_in_name "$scan_in_port\[$chain\]"
+  set scan_out_name "$scan_out_port\[$chain\]"
+  set net [[$block findBTerm $scan_in_name] getNet]
+  set length 0
+  set last NULL
+  set end ""
+  while {$net ne "NULL" && $length <= [llength $flops]} {
+    set links {}
+    foreach load [net_loads $net] {
+      lassign $load kind object inverted
+      if {$inverted} {
+        continue
+      }
+      if {$kind eq "port" && [string match "$scan_out_port*" [$object getName]]} {
+        lappend links $load
+      } elseif {$kind eq "pin" && [scan_input $object]} {
+        lappend links $load
+      }
+    }
+    if {[llength $links] != 1} {
+      set end "[llength $links] scan loads after [expr {$last eq "NULL" ? $scan_in_name : [$last getName]}]"
+      break
+    }
+    lassign [lindex $links 0] kind link
+    if {$kind eq "port"} {
+      set end [$link getName]
+      break
+    }
+    set last [$link getInst]
+    if {[info exists on_chain([$last getName])]} {
+      set end "[$last getName] twice"
+      break
+    }
+    set on_chain([$last getName]) $chain
+    incr length
+    set net [[$last findITerm QN] getNet]
+  }
+  lappend lengths $length
+  if {$end ne $scan_out_name} {
+    fail "chain $chain from $scan_in_name does not reach $scan_out_name: $end"
+    continue
+  }
+
+  # End no chain on what could be a synchronizer's first stage
+  set data_port [driving_port [[$last findITerm D] getNet]]
+  set functional_loads {}
+  foreach load [net_loads [[$last findITerm QN] getNet]] {
+    lassign $load kind object
+    if {$kind eq "port" || ![scan_input $object]} {
+      lappend functional_loads $load
+    }
+  }
+  lassign [lindex $functional_loads 0] kind object
+  if {$data_port ne "" && [llength $functional_loads] == 1 && $kind eq "pin" &&
+      [[$object getMTerm] getName] eq "D"} {
+    fail "chain $chain ends on [$last getName], which takes [lindex $data_port 0] like a synchronizer's first stage"
+  }
+}
+puts "check_floorplan: scan chain lengths $lengths, [llength $flops] flops, [llength $gates] clock gates"
+
+# Hold the chains to one flop of each other and every flop to a chain
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+  fail "scan chains range from $shortest to $longest flops"
+}
+set missing [expr {[llength $flops] - [array size on_chain]}]
+if {$missing > 0} {
+  fail "$missing flops are on no scan chain"
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1
