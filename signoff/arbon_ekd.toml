@@ -19,9 +19,9 @@ sdc = ["constraints/arbon_ekd_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
-# Scan chains are stitched in the layout, so the RTL leaves scan_in unread and scan_out low
+# Scan exists only in the layout, so the RTL leaves scan_in unread and scan_out low
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after placement; functional mode holds scan_en low"
+reason = "placement swaps every flop for a scan flop with SE on scan_en, puts every clock gate's test enable on scan_en, and stitches eight chains from scan_in to scan_out, so functional mode holds scan_en low"
