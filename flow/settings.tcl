@@ -79,3 +79,21 @@ set place_density 0.62
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*}
 set setup_margin 0.0
 set hold_margin 10.0
+
+# Clock tree
+set clock_gate_tree_cell ICGx2_ASAP7_75t_L
+set sram_clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_insertion_limit_ps 350.0
+set clock_skew_limit_ps 80.0
+
+# Routing
+set routing_adjustment 0.25
+set route_end_iteration 64
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Vt mix, the specification's share of SLVT cells
+set slvt_limit_pct 28.0

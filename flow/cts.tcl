@@ -1,0 +1,81 @@
+# Arbon-EKD clock tree
+
+source flow/platform.tcl
+source flow/stage_report.tcl
+read_db $build_dir/4_place.odb
+prepare_design
+set scan_enable_free 1
+source constraints/arbon_ekd_func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Size the clock gates before the tree is built. An ICGx1 gives the 25 fF SRAM
+# clock pin a slew over 300 ps, and the larger gates take about 40 ps off the
+# insertion delay.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_cell [expr {[string match u_sram* [$inst getName]] ? $sram_clock_gate_cell : $clock_gate_tree_cell}]
+  $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+}
+
+# Build the tree from clk over every register, clock gate and SRAM clock gate.
+# The SRAM clocks come from their own gates, which hang on this tree.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Give double width and spacing to the root nets, the trunk from clk down to
+# the last net that drives only tree buffers
+create_ndr -name clock_root -width {*2} -spacing {*2}
+set rule [$block findNonDefaultRule clock_root]
+set pending [list [[$block findBTerm clk] getNet]]
+set root_nets 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set buffers {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks > 0 || [llength $buffers] == 0} {
+    continue
+  }
+  $net setNonDefaultRule $rule
+  incr root_nets
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend pending $output
+    }
+  }
+}
+puts "cts: non-default rule on $root_nets root nets"
+
+# Legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup -scenes ss -digits 1
+
+# Read the constraints again so that port budgets follow the built tree
+set ::clock_tree_built 1
+source constraints/arbon_ekd_func.sdc
+estimate_parasitics -placement
+
+# Repair setup at SS, then hold at both corners with margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build_dir/5_cts.odb
+write_stage_summary 5_cts
