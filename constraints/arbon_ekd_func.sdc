@@ -21,6 +21,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 if {![info exists scan_enable_free] || !$scan_enable_free} {
   # Hold scan_en low: this mode is functional operation, and shift is timed in its own mode
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free so that shift paths through the clock gates get
+  # hold repair. It never switches at the functional period: functional mode holds
+  # it low and the shift mode, at 10 ns, times its setup. Its setup at 1 ns would
+  # only size a needless fast tree to 12,800 scan enables.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port electrical environment
