@@ -1,3 +1,4 @@
 run,commit,stage reached,setup WNS ps (SS),setup TNS ps (SS),hold WNS ps (FF),global route overflow,DRC count,cell area um2,cells,record
 trial synthesis,911d10c,synthesis,,,,,,13575,55130,01_trial_synthesis.rst
 first placement,20ec0c7,placement (ideal clocks),74.9,0,-19.4 (not repaired),,,,54219,02_first_placement.rst
+scan placement,2877172,placement with scan flops (ideal clocks),182.8,0,-15.0 (not repaired),,,,54568,04_scan_placement.rst
