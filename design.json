@@ -4,6 +4,7 @@
     "rtl/ekd_pkg.sv",
     "rtl/ekd_clock_gate.sv",
     "rtl/ekd_sram.sv",
+    "rtl/ekd_queue.sv",
     "rtl/ekd_cmd.sv",
     "rtl/ekd_modulus_table.sv",
     "rtl/ekd_fetch.sv",

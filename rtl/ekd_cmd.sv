@@ -50,35 +50,24 @@ module ekd_cmd
 
   // Input queue
 
-  logic [1:0][63:0] queue_data;
-  logic             queue_write;
-  logic             queue_read;
   logic [1:0]       queue_count;
   logic             head_valid;
   logic [63:0]      head;
   logic             advance;
 
+  ekd_queue #(
+    .WIDTH(64)
+  ) u_queue (
+    .clk(clk),
+    .rst(rst),
+    .push(port_taken),
+    .push_data(port_data),
+    .pop(advance),
+    .count(queue_count),
+    .head(head)
+  );
+
   assign head_valid = queue_count != 2'd0;
-  assign head = queue_data[queue_read];
-
-  always_ff @(posedge clk) begin
-    if (port_taken)
-      queue_data[queue_write] <= port_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_write <= 1'b0;
-      queue_read <= 1'b0;
-      queue_count <= 2'd0;
-    end else begin
-      if (port_taken)
-        queue_write <= ~queue_write;
-      if (advance)
-        queue_read <= ~queue_read;
-      queue_count <= queue_count + 2'(port_taken) - 2'(advance);
-    end
-  end
 
   // Parser state
 

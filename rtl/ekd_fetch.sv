@@ -132,33 +132,24 @@ module ekd_fetch
 
   // Address queue
 
-  logic [1:0][39:8] queue_address;
-  logic             queue_write;
-  logic             queue_read;
-  logic             address_load;
-  logic             pop;
+  logic [39:8] queue_head;
+  logic        address_load;
+  logic        pop;
 
   assign address_load = !axi_arvalid || axi_arready;
   assign pop = address_load && queue_count != 2'd0;
 
-  always_ff @(posedge clk) begin
-    if (issue)
-      queue_address[queue_write] <= next_address;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_write <= 1'b0;
-      queue_read <= 1'b0;
-      queue_count <= 2'd0;
-    end else begin
-      if (issue)
-        queue_write <= ~queue_write;
-      if (pop)
-        queue_read <= ~queue_read;
-      queue_count <= queue_count + 2'(issue) - 2'(pop);
-    end
-  end
+  ekd_queue #(
+    .WIDTH(32)
+  ) u_queue (
+    .clk(clk),
+    .rst(rst),
+    .push(issue),
+    .push_data(next_address),
+    .pop(pop),
+    .count(queue_count),
+    .head(queue_head)
+  );
 
   // Address output register
 
@@ -173,7 +164,7 @@ module ekd_fetch
 
   always_ff @(posedge clk) begin
     if (address_load)
-      request_address <= queue_address[queue_read];
+      request_address <= queue_head;
   end
 
   assign axi_araddr = {request_address, 8'h00};
