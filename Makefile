@@ -84,6 +84,65 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 scan-sim: $(BUILD_DIR)/4_place.odb scripts/scan_shift_sim.tcl scripts/scan_shift_sim.sv
 	$(OPENROAD) scripts/scan_shift_sim.tcl
 
+# Clock tree, routing, fill and GDS
+.PHONY: cts grt route final gds signoff-scripts signoff
+
+cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/6_grt.odb
+route: $(BUILD_DIR)/6_route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+
+STAGE_TCL := $(PLATFORM_TCL) flow/stage_report.tcl constraints/arbon_ekd_func.sdc
+CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl $(STAGE_TCL)
+GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/grt.tcl $(STAGE_TCL)
+ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb flow/route.tcl $(STAGE_TCL)
+FINAL_INPUTS := $(BUILD_DIR)/6_route.odb flow/final.tcl $(STAGE_TCL)
+
+$(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+
+$(STAMPS)/grt.hash: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call hash_inputs,$(GRT_INPUTS))
+
+$(STAMPS)/route.hash: $(BUILD_DIR)/6_grt.odb FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS))
+
+$(STAMPS)/final.hash: $(BUILD_DIR)/6_route.odb FORCE
+	$(call hash_inputs,$(FINAL_INPUTS))
+
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+	$(call check_log,$(LOGS)/5_cts.log)
+
+$(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.hash
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/6_grt.log
+	$(call check_log,$(LOGS)/6_grt.log)
+
+$(BUILD_DIR)/6_route.odb: $(STAMPS)/route.hash
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	$(call check_log,$(LOGS)/6_route.log)
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.hash
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+	$(call check_log,$(LOGS)/6_final.log)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py 2>&1 | tee $(LOGS)/6_stream.log
+
+# The project's own checks on the final layout
+signoff-scripts: $(BUILD_DIR)/6_final.odb
+	$(OPENROAD) scripts/check_clock.tcl
+	$(OPENROAD) scripts/check_vt.tcl
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Run sign-off and the own checks, and fail if either fails
+signoff: $(BUILD_DIR)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
 early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/4_place.odb --out build/signoff/$(DESIGN).early
 

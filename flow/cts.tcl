@@ -25,9 +25,10 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# Give double width and spacing to the root nets, the trunk from clk down to
-# the last net that drives only tree buffers
-create_ndr -name clock_root -width {*2} -spacing {*2}
+# Give double spacing to the root nets, the trunk from clk down to the last net
+# that drives only tree buffers. Double width as well left about 140 rect-only
+# markers on M4 and M5 that the router did not clear in eleven iterations.
+create_ndr -name clock_root -spacing {*2}
 set rule [$block findNonDefaultRule clock_root]
 set pending [list [[$block findBTerm clk] getNet]]
 set root_nets 0

@@ -90,10 +90,10 @@ set clock_skew_limit_ps 80.0
 
 # Routing
 set routing_adjustment 0.25
-set route_end_iteration 64
+set route_end_iteration 30
 
 # Fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Vt mix, the specification's share of SLVT cells
 set slvt_limit_pct 28.0
