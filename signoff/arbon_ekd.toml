@@ -3,9 +3,21 @@
 include = "signoff/arbon_ekd.limits.toml"
 design = "design.json"
 
+# The build folder; another can be named with -D build=FOLDER
+[vars]
+build = "build/arbon_ekd"
+
 [files]
-synth = "build/arbon_ekd/1_synth.v"
-odb = "build/arbon_ekd/4_place.odb"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
+
+# Each SRAM counts at least 2.5 mW. In the workload its Liberty gives 2.15 to
+# 2.17 mW (1.345 pJ on each clock edge and 0.13 mW of leakage), so the
+# difference of 0.35 mW is added to each instance, rounded up.
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x64 = 0.36
 
 [[mode]]
 name = "func"
