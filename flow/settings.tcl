@@ -81,10 +81,13 @@ set setup_margin 0.0
 set hold_margin 10.0
 
 # Clock tree
-set clock_gate_tree_cell ICGx2_ASAP7_75t_L
-set sram_clock_gate_cell ICGx4_ASAP7_75t_L
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree is built in SLVT: in LVT the farthest register sat 387 ps from the
+# clock pin at SS against a cap of 350 ps. It adds well under 1% of cells to the
+# SLVT share.
+set clock_gate_tree_cell ICGx2_ASAP7_75t_SL
+set sram_clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_insertion_limit_ps 350.0
 set clock_skew_limit_ps 80.0
 

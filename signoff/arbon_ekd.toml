@@ -37,3 +37,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "placement swaps every flop for a scan flop with SE on scan_en, puts every clock gate's test enable on scan_en, and stitches eight chains from scan_in to scan_out, so functional mode holds scan_en low"
+
+# Bursts are 256-byte aligned, 16 beats of 16 bytes, INCR
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every burst is 16 beats of 16 bytes, INCR, at a 256-byte aligned address, so these AXI fields are constant"
+
+# The beats of a tile are counted, and only bit 1 of the response marks an error
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]"]
+reason = "the writer counts the beats of each tile instead of reading rlast, and SLVERR and DECERR both have bit 1 of rresp set while OKAY and EXOKAY do not"
