@@ -149,6 +149,9 @@ early: $(BUILD_DIR)/4_place.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).bench
 
-ci: bench place early check-floorplan
+model-test:
+	python3 -m unittest discover -s model -v
+
+ci: model-test bench place early check-floorplan
 
 FORCE:
