@@ -16,7 +16,7 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: synth floorplan pdn place image check-floorplan scan-sim early bench ci FORCE
+.PHONY: synth floorplan pdn place image check-floorplan scan-sim early bench model-test ci FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
