@@ -70,7 +70,7 @@ set scan_flop_pattern {^DFFHQN(x\d)(_ASAP7_75t_\w+)$}
 set scan_sequential_cells {DFF* DHL* DLL* SDFL*}
 # Each chain snakes through its strip in an even number of columns, so it
 # starts and ends at the south edge, where the scan ports are
-set scan_strip_columns 10
+set scan_strip_columns 2
 
 # Placement and repair
 set signal_layers M2-M7
