@@ -3,3 +3,4 @@ trial synthesis,911d10c,synthesis,,,,,,13575,55130,01_trial_synthesis.rst
 first placement,20ec0c7,placement (ideal clocks),74.9,0,-19.4 (not repaired),,,,54219,02_first_placement.rst
 scan placement,2877172,placement with scan flops (ideal clocks),182.8,0,-15.0 (not repaired),,,,54568,04_scan_placement.rst
 first route (no scan),78e4e3a,GDS and whole sign-off (SIGNOFF FAIL),88.7 (+95.5 sign-off),0,-0.2,0,0,9447,65429,05_first_route.rst
+scan order by clock gate,ff43ad0,global route,59.4,0,10.0,0,,,62108,06_scan_order.rst
