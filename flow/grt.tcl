@@ -18,9 +18,12 @@ if {[catch {global_route -congestion_report_file $congestion_report -verbose} me
   error "grt: $message"
 }
 
-# Repair slew and capacitance on the routed wires, then rebuild the touched routes
+# Repair slew and capacitance on the routed wires, then rebuild the touched routes.
+# Extracted wires after detailed routing gave up to 7% more slew than these
+# estimates (342 ps against the 320 ps limit on a 55-load net), so the repair
+# aims 15% inside the limits.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
