@@ -136,6 +136,7 @@ signoff-scripts: $(BUILD_DIR)/6_final.odb
 	$(OPENROAD) scripts/check_vt.tcl
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 	PATHS_SPEF=build/signoff/$(DESIGN)/parasitics/SS.spef $(OPENROAD) scripts/report_paths.tcl
+	$(MAKE) scan-sim
 
 # Run sign-off and the own checks, and fail if either fails
 signoff: $(BUILD_DIR)/6_final.gds

@@ -48,12 +48,12 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``design.
      - A hand-built clock trunk with listed nets leaves gated branches unbalanced, 84 ps of skew with 72 gates against 80 ps.
      - serious
      - The tree builder builds from the clock pin over all registers, clock gates and SRAM clock gates, with clock wires estimated on M5 and a non-default rule on root nets. A hand trunk is added only if insertion delay calls for it.
-     - The project's clock script on the routed block (insertion and skew at every corner); not yet run
+     - ``scripts/check_clock.tcl`` on the routed block: 335.7 ps insertion and 50.2 ps skew at SS, in both modes (``runs/07_scan_signoff.rst``)
    * - DR-8
      - With ``scan_en`` held at 1 in the flow, the clock gates pass no edge in the timer, so shift-mode hold is never repaired.
      - serious
      - The flow's constraints leave ``scan_en`` free with an input delay. The sign-off modes fix it by case analysis.
-     - Sign-off timing in ``shift`` at FF and the scan shift simulation; not yet run
+     - Sign-off timing in ``shift`` at FF (+1.5 ps hold) and ``make scan-sim`` through all eight chains (``runs/07_scan_signoff.rst``)
    * - DR-9
      - The throughput condition gave AXI latency only; R beats at one every two cycles stretch a refill past the slack.
      - minor

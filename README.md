@@ -4,42 +4,52 @@ Arbon-EKD is the evaluation-key decompression and tiling block of a CKKS acceler
 It reads the b half of a key digit over an AXI4 read master, regenerates the mask half from a 256-bit seed with two SHAKE128 expanders and rejection samplers, and delivers (b, mask) coefficient pairs in the inner-product unit's transposed 32x32 tile order, two pairs a cycle.
 It is a flat hard macro, `arbon_ekd`, in ASAP7 at 1.0 GHz, with eight `fakeram_256x64` SRAMs as two ping-pong tile buffers.
 
-![Placed layout, cells coloured by unit](runs/place.png)
+![Routed layout, cells coloured by unit](runs/final.png)
 
 The design is **not signed off**.
-The RTL, testbench, reference model, constraints and the flow through placement are complete, and the flow through routing is being brought up.
+The last whole sign-off run, on the layout of commit 03ab7ad, gave SIGNOFF FAIL with 27 checks passed and one failed: 30 pins over the Liberty slew limit, on one net.
+The fix is committed (commit 228b0e4) and has not yet been run through sign-off.
 
 ## Targets and results
 
-Figures come from commit 15187b6 for the testbench and from commit 20ec0c7 for the layout, in the run named.
+Sign-off figures come from `signoff run signoff/arbon_ekd.toml` on the layout of commit 03ab7ad (`runs/07_scan_signoff.rst`, `runs/signoff.csv`); the testbench figures are the same in that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Limb time | at most 32,800 cycles | 32,768 | `signoff --only bench`, `test=workload` |
-| Tile latency | at most 5 cycles | 4 | `signoff --only bench`, `test=latency` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
-| Clock | 1.0 GHz at SS with 5% OCV, 30 ps setup uncertainty | +74.9 ps setup slack at placement, ideal clocks, no scan flops | `runs/02_first_placement.rst` |
-| Hold at FF | 8 ps uncertainty | -19.4 ps at placement, before hold repair | `runs/02_first_placement.rst` |
-| Outline | 1.5:1 at 54% starting utilization | 194.83 x 129.87 um, 54.1% | `runs/02_first_placement.rst` |
-| Placed cells | about 50,000 | 54,219 | `runs/02_first_placement.rst` |
-| SLVT share | at most 28% of cells | 0% | `runs/02_first_placement.rst` |
-| Insertion delay and skew | 350 ps and 80 ps | not yet measured | |
-| Static IR drop | 3% per rail | not yet measured | |
-| Sign-off | SIGNOFF PASS | not yet run whole | |
+| Limb time | at most 32,800 cycles | 32,768 | sign-off bench, `test=workload` |
+| Tile latency | at most 5 cycles | 4 | sign-off bench, `test=latency` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +86.3 ps | sign-off slack |
+| Hold at FF, 8 ps, func and shift | no negative slack | +1.5 ps | sign-off slack |
+| Clock insertion delay at SS | at most 350 ps | 335.7 ps | `scripts/check_clock.tcl` |
+| Clock skew at SS | at most 80 ps | 50.2 ps | `scripts/check_clock.tcl` |
+| Stall path and credit loop | one cycle, no exception | +411.1 ps and +599.0 ps at SS | `scripts/report_paths.tcl`, `runs/paths_ss.txt` |
+| Static IR drop | at most 3% per rail | 1.45% | sign-off ir |
+| SLVT share | at most 28% of cells | 4.3% | `scripts/check_vt.tcl` |
+| Outline | 1.5:1 at 54% starting utilization | 195.21 x 130.14 um core, 53.9% | `scripts/check_floorplan.tcl` |
+| Placed cells | about 50,000 | 72,166 (62,108 at global route with the new chain order) | `runs/06_scan_order.rst` |
+| Slew, capacitance, fanout | Liberty limits | 30 pins over the slew limit, worst 342 ps | sign-off electrical |
+| DRC and LVS | no class of error beyond a stock block's | none beyond the stock rules, LVS pass | sign-off drc, lvs |
+| Coverage and mutants | 90%, and 85% and 70% caught | 100% lines and branches, 29 of 30 and 20 of 20 | sign-off coverage, mutants |
+| Power in the workload | | 51.7 mW, 20.1 mW in the SRAMs | sign-off power |
 
 ## What is closed and what is open
 
 Closed:
-- The specification of the ports and the plan with its unit interfaces (`doc/interface.rst`, `doc/plan.rst`), and the review table (`doc/design_review.rst`).
+- The port specification and plan (`doc/interface.rst`, `doc/plan.rst`) and the review table (`doc/design_review.rst`).
 - The reference model (`model/`) with FIPS 202 figures and hand-worked tile-order cases.
-- The full RTL at two expanders and the self-checking testbench of twelve runs, which pass signoff's bench, coverage and mutant checks.
-- The constraints for the `func` and `shift` modes, synthesis, floorplan, power grid and placement, with placed setup slack inside the 50 ps allowance.
+- The full RTL at two expanders and the self-checking testbench of twelve runs, which pass signoff's bench, coverage, mutant and gate-level checks.
+- Constraints for the `func` and `shift` modes, and the flow from synthesis through scan insertion, clock tree, routing and GDS.
+- Timing, clocks, DRC, LVS, IR drop, equivalence and the project's own clock, Vt, floorplan and path scripts on the last routed layout, and the scan shift simulation on its placed netlist.
 
-Open (each with its figure in `signoff/pending` once the whole sign-off has run):
-- Scan insertion, clock tree, routing, GDS and the whole `signoff run`.
-- The project's own clock, scan-shift and four-state scripts.
-- One surviving mutant (`rtl/ekd_writer.sv`, the `!hold` term of a port's load-gate enable), which cannot change any output because the stall already gates the read request; no test can catch it.
+Open, each in `signoff/pending` with its figure:
+- The slew of one 55-load net after routing (fix committed, not yet rerun).
+- The placed cell count: 72,166 on the last layout, against about 50,000 planned, mostly hold buffers on scan links. Ordering the chains by clock gate cuts it to 62,108 at global route; that layout has not yet been run to GDS.
+- The short four-state Icarus simulation of the reset, which is not written yet.
+- A scripted timing ECO on the routed database exists (`flow/eco.tcl`) but is not yet part of the flow.
+- One surviving mutant (`rtl/ekd_writer.sv`, the `!hold` term of a port's load-gate enable), which cannot change any output because the stall already gates the read request, so no test can catch it.
+- The RTL is not frozen yet.
+
+Flat timing across a hierarchy does not apply: the block is a single flat level.
 
 ## Tools
 
@@ -54,18 +64,20 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs `signoff run signoff/arbon_ekd.toml --only lock,design,bench,mutants`, the flow through placement (`make place`), `signoff run --early` on the placed database, and the floorplan check (`make check-floorplan`).
+It runs the model's tests, `signoff run signoff/arbon_ekd.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check.
+From an empty build folder it takes about 11 minutes on four threads.
 
-Single stages rebuild only when the content of their inputs changes:
+Each stage rebuilds only when the content of its inputs changes:
 
 ```
-make synth        # build/arbon_ekd/1_synth.v
-make floorplan    # 2_floorplan.odb
-make pdn          # 3_pdn.odb
-make place        # 4_place.odb
-make image        # 4_place.png
-python3 -m unittest discover -s model -v
+make synth floorplan pdn place    # build/arbon_ekd/1_synth.v to 4_place.odb
+make cts grt route final gds      # 5_cts.odb to 6_final.gds
+make scan-sim                     # shift through all eight chains
+make signoff                      # sign-off and the project's own scripts
+make build/arbon_ekd/6_final.png  # layout picture
 ```
+
+A full run to GDS takes about 75 minutes on eight threads and needs about 25 GB of memory in detailed routing.
 
 ## Repository
 
