@@ -38,6 +38,7 @@ Script                          Result
 ``scripts/check_vt.tcl``        SLVT on 4.3% of 72,166 cells
 ``scripts/check_floorplan.tcl`` Outline, SRAMs, pins, layers, eight chains of 1,570 or 1,571 flops
 ``scripts/report_paths.tcl``    Stall path +411.1 ps and credit loop +599.0 ps at SS, with sign-off's parasitics (``runs/paths_ss.txt``)
+``make scan-sim``               All eight chains shift on the placed netlist with no mismatch, and no SRAM is enabled
 =============================== ==============================================================
 
 The SLVT clock tree brought the insertion delay at SS from 387.3 ps (``runs/05_first_route.rst``) to 335.7 ps, under the cap of 350 ps.
