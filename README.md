@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the model's tests, `signoff run signoff/arbon_ekd.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check.
+It runs the model's tests, `signoff run signoff/arbon_ekd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check.
 From an empty build folder it takes about 11 minutes on four threads.
 
 Each stage rebuilds only when the content of its inputs changes:
