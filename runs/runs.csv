@@ -5,3 +5,4 @@ scan placement,2877172,placement with scan flops (ideal clocks),182.8,0,-15.0 (n
 first route (no scan),78e4e3a,GDS and whole sign-off (SIGNOFF FAIL),88.7 (+95.5 sign-off),0,-0.2,0,0,9447,65429,05_first_route.rst
 scan order by clock gate,ff43ad0,global route,59.4,0,10.0,0,,,62108,06_scan_order.rst
 first scan route and whole sign-off,03ab7ad,GDS and whole sign-off (SIGNOFF FAIL: electrical),86.3 (+86.3 sign-off),0,+1.5 (sign-off),0,0,10789,72166,07_scan_signoff.rst
+chains by clock gate route and whole sign-off,228b0e4,GDS and whole sign-off (SIGNOFF FAIL: electrical and clocks),81.0 (+81.0 sign-off),0,+2.8 (sign-off),0,0,10058,62113,08_scan_order_signoff.rst

@@ -7,30 +7,30 @@ It is a flat hard macro, `arbon_ekd`, in ASAP7 at 1.0 GHz, with eight `fakeram_2
 ![Routed layout, cells coloured by unit](runs/final.png)
 
 The design is **not signed off**.
-The last whole sign-off run, on the layout of commit 03ab7ad, gave SIGNOFF FAIL with 27 checks passed and one failed: 30 pins over the Liberty slew limit, on one net.
-The fix is committed (commit 228b0e4) and has not yet been run through sign-off.
+The last whole sign-off run, on the layout of commit 228b0e4, gave SIGNOFF FAIL with 26 checks passed and two failed: 12 pins over the Liberty slew limit, all on one tie cell's net, and a clock-pin slew of 77 ps against 60 ps at TT on the ten registers of one FIFO entry.
 
 ## Targets and results
 
-Sign-off figures come from `signoff run signoff/arbon_ekd.toml` on the layout of commit 03ab7ad (`runs/07_scan_signoff.rst`, `runs/signoff.csv`); the testbench figures are the same in that run.
+Sign-off figures come from `signoff run signoff/arbon_ekd.toml` on the layout of commit 228b0e4 (`runs/08_scan_order_signoff.rst`, `runs/signoff.csv`), and the project's own scripts ran on the same layout; the testbench figures are the same in that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Limb time | at most 32,800 cycles | 32,768 | sign-off bench, `test=workload` |
 | Tile latency | at most 5 cycles | 4 | sign-off bench, `test=latency` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +86.3 ps | sign-off slack |
-| Hold at FF, 8 ps, func and shift | no negative slack | +1.5 ps | sign-off slack |
-| Clock insertion delay at SS | at most 350 ps | 335.7 ps | `scripts/check_clock.tcl` |
-| Clock skew at SS | at most 80 ps | 50.2 ps | `scripts/check_clock.tcl` |
-| Stall path and credit loop | one cycle, no exception | +411.1 ps and +599.0 ps at SS | `scripts/report_paths.tcl`, `runs/paths_ss.txt` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +81.0 ps | sign-off slack |
+| Hold at FF, 8 ps, func and shift | no negative slack | +2.8 ps | sign-off slack |
+| Clock insertion delay at SS | at most 350 ps | 339.5 ps | `scripts/check_clock.tcl` |
+| Clock skew at SS | at most 80 ps | 52.1 ps | `scripts/check_clock.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 77.1 ps on 10 of 12,563 pins | sign-off clocks |
+| Stall path and credit loop | one cycle, no exception | +411.8 ps and +601.9 ps at SS | `scripts/report_paths.tcl`, `runs/paths_ss.txt` |
 | Static IR drop | at most 3% per rail | 1.45% | sign-off ir |
-| SLVT share | at most 28% of cells | 4.3% | `scripts/check_vt.tcl` |
+| SLVT share | at most 28% of cells | 5.0% | `scripts/check_vt.tcl` |
 | Outline | 1.5:1 at 54% starting utilization | 195.21 x 130.14 um core, 53.9% | `scripts/check_floorplan.tcl` |
-| Placed cells | about 50,000 | 72,166 (62,108 at global route with the new chain order) | `runs/06_scan_order.rst` |
-| Slew, capacitance, fanout | Liberty limits | 30 pins over the slew limit, worst 342 ps | sign-off electrical |
+| Placed cells | about 50,000 | 62,113 | sign-off placement |
+| Slew, capacitance, fanout | Liberty limits | 12 pins over the slew limit, worst 381 ps | sign-off electrical |
 | DRC and LVS | no class of error beyond a stock block's | none beyond the stock rules, LVS pass | sign-off drc, lvs |
 | Coverage and mutants | 90%, and 85% and 70% caught | 100% lines and branches, 29 of 30 and 20 of 20 | sign-off coverage, mutants |
-| Power in the workload | | 51.7 mW, 20.1 mW in the SRAMs | sign-off power |
+| Power in the workload | | 51.4 mW, 20.1 mW in the SRAMs | sign-off power |
 
 ## What is closed and what is open
 
@@ -39,11 +39,11 @@ Closed:
 - The reference model (`model/`) with FIPS 202 figures and hand-worked tile-order cases.
 - The full RTL at two expanders and the self-checking testbench of twelve runs, which pass signoff's bench, coverage, mutant and gate-level checks.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis through scan insertion, clock tree, routing and GDS.
-- Timing, clocks, DRC, LVS, IR drop, equivalence and the project's own clock, Vt, floorplan and path scripts on the last routed layout, and the scan shift simulation on its placed netlist.
+- Timing, clock insertion and skew, DRC, LVS, IR drop, equivalence, gate-level simulation and the project's own clock, Vt, floorplan and path scripts on the last routed layout, and the scan shift simulation on its placed netlist.
 
 Open, each in `signoff/pending` with its figure:
-- The slew of one 55-load net after routing (fix committed, not yet rerun).
-- The placed cell count: 72,166 on the last layout, against about 50,000 planned, mostly hold buffers on scan links. Ordering the chains by clock gate cuts it to 62,108 at global route; that layout has not yet been run to GDS.
+- The slew of one tie cell's net with 21 loads, and the clock-pin slew of one FIFO entry's leaf net.
+- The placed cell count: 62,113 against about 50,000 planned; the synthesized cells came out 40% above the plan's estimate, and about 4,100 cells are hold buffers.
 - The short four-state Icarus simulation of the reset, which is not written yet.
 - A scripted timing ECO on the routed database exists (`flow/eco.tcl`) but is not yet part of the flow.
 - One surviving mutant (`rtl/ekd_writer.sv`, the `!hold` term of a port's load-gate enable), which cannot change any output because the stall already gates the read request, so no test can catch it.
@@ -77,7 +77,7 @@ make signoff                      # sign-off and the project's own scripts
 make build/arbon_ekd/6_final.png  # layout picture
 ```
 
-A full run to GDS takes about 75 minutes on eight threads and needs about 25 GB of memory in detailed routing.
+A full run to GDS takes about 40 minutes on twelve threads and needs about 25 GB of memory in detailed routing.
 
 ## Repository
 
