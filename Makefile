@@ -16,7 +16,7 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: synth floorplan pdn place image check-floorplan scan-sim early bench model-test ci FORCE
+.PHONY: synth floorplan pdn place image check-floorplan scan-sim reset-sim early bench model-test ci FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -84,12 +84,17 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 scan-sim: $(BUILD_DIR)/4_place.odb scripts/scan_shift_sim.tcl scripts/scan_shift_sim.sv
 	$(OPENROAD) scripts/scan_shift_sim.tcl
 
-# Clock tree, routing, fill and GDS
-.PHONY: cts grt route final gds signoff-scripts signoff
+# Four-state reset simulation of the final netlist in Icarus
+reset-sim: $(BUILD_DIR)/6_final.odb scripts/reset_sim.tcl scripts/reset_sim.sv
+	RESET_DB=$< $(OPENROAD) scripts/reset_sim.tcl
+
+# Clock tree, routing, timing ECO, fill and GDS
+.PHONY: cts grt route eco final gds views signoff-scripts signoff
 
 cts: $(BUILD_DIR)/5_cts.odb
 grt: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -97,7 +102,8 @@ STAGE_TCL := $(PLATFORM_TCL) flow/stage_report.tcl constraints/arbon_ekd_func.sd
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl $(STAGE_TCL)
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/grt.tcl $(STAGE_TCL)
 ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb flow/route.tcl $(STAGE_TCL)
-FINAL_INPUTS := $(BUILD_DIR)/6_route.odb flow/final.tcl $(STAGE_TCL)
+ECO_INPUTS := $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef flow/eco.tcl $(STAGE_TCL)
+FINAL_INPUTS := $(BUILD_DIR)/6_eco.odb flow/final.tcl $(STAGE_TCL)
 
 $(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb FORCE
 	$(call hash_inputs,$(CTS_INPUTS))
@@ -108,7 +114,10 @@ $(STAMPS)/grt.hash: $(BUILD_DIR)/5_cts.odb FORCE
 $(STAMPS)/route.hash: $(BUILD_DIR)/6_grt.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS))
 
-$(STAMPS)/final.hash: $(BUILD_DIR)/6_route.odb FORCE
+$(STAMPS)/eco.hash: $(BUILD_DIR)/6_route.odb FORCE
+	$(call hash_inputs,$(ECO_INPUTS))
+
+$(STAMPS)/final.hash: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call hash_inputs,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
@@ -123,6 +132,10 @@ $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 	$(call check_log,$(LOGS)/6_route.log)
 
+$(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.hash
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	$(call check_log,$(LOGS)/6_eco.log)
+
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.hash
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 	$(call check_log,$(LOGS)/6_final.log)
@@ -130,13 +143,24 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.hash
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py 2>&1 | tee $(LOGS)/6_stream.log
 
-# The project's own checks on the final layout
+# Hand-off views: GDS, LEF, netlist, SPEF and SDC, and Liberty at SS and FF,
+# each Liberty view from a session of its own corner
+views: $(BUILD_DIR)/views/$(DESIGN)_ss.lib $(BUILD_DIR)/views/$(DESIGN)_ff.lib
+
+$(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.gds flow/views.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
+
+# The project's own checks on the final layout; each runs, and any failure
+# fails the target
 signoff-scripts: $(BUILD_DIR)/6_final.odb
-	$(OPENROAD) scripts/check_clock.tcl
-	$(OPENROAD) scripts/check_vt.tcl
-	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	PATHS_SPEF=build/signoff/$(DESIGN)/parasitics/SS.spef $(OPENROAD) scripts/report_paths.tcl
-	$(MAKE) scan-sim
+	status=0; \
+	$(OPENROAD) scripts/check_clock.tcl || status=1; \
+	$(OPENROAD) scripts/check_vt.tcl || status=1; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	PATHS_SPEF=build/signoff/$(DESIGN)/parasitics/SS.spef $(OPENROAD) scripts/report_paths.tcl || status=1; \
+	SCAN_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/scan_shift_sim.tcl || status=1; \
+	RESET_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/reset_sim.tcl || status=1; \
+	exit $$status
 
 # Run sign-off and the own checks, and fail if either fails
 signoff: $(BUILD_DIR)/6_final.gds
@@ -155,5 +179,6 @@ model-test:
 	python3 -m unittest discover -s model -v
 
 ci: model-test bench place early check-floorplan
+	RESET_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD) scripts/reset_sim.tcl
 
 FORCE:

@@ -29,8 +29,11 @@ if {![info exists scan_enable_free] || !$scan_enable_free} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# Port electrical environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Port electrical environment. A timing view is written without the driving
+# cell, which would otherwise count in every arc of the view.
+if {![info exists timing_view] || !$timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers

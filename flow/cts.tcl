@@ -61,6 +61,52 @@ while {[llength $pending] > 0} {
 }
 puts "cts: non-default rule on $root_nets root nets"
 
+# Move each leaf buffer to the middle of its sinks. The global router takes
+# leaf nets as signal nets, mostly on M2 and M3, so a leaf buffer left at its
+# tree point 30 um from its registers gave them 77 ps of clock slew at TT.
+set tree_cells [concat $clock_buffers $clock_root_buffer]
+set moved 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $tree_cells} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[[$sink getMaster] getName] in $tree_cells} {
+      set sinks 0
+      break
+    }
+    set box [$sink getBBox]
+    incr sinks
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {$sum_x / $sinks - [$box getDX] / 2}]
+  set y [expr {$sum_y / $sinks - [$box getDY] / 2}]
+  set offset [ord::dbu_to_microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]
+  if {$offset > $clock_leaf_offset_limit} {
+    $inst setLocation $x $y
+    incr moved
+    set farthest [expr {max($farthest, $offset)}]
+  }
+}
+puts [format "cts: moved %d leaf buffers to their sinks, farthest by %.1f um" $moved $farthest]
+
 # Legalize the tree buffers
 detailed_placement
 estimate_parasitics -placement

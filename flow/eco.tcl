@@ -19,9 +19,11 @@ set ff [sta::find_scene ff]
 set setup_before [sta::worst_slack_scene $ss max]
 set hold_ff_before [sta::worst_slack_scene $ff min]
 set hold_ss_before [sta::worst_slack_scene $ss min]
-set before [format "setup %s ps at SS, hold %s ps at FF and %s ps at SS" \
+set slew_before [sta::max_slew_violation_count]
+set capacitance_before [sta::max_capacitance_violation_count]
+set before [format "setup %s ps at SS, hold %s ps at FF and %s ps at SS, %d slew and %d capacitance violations" \
   [sta::format_time $setup_before 1] [sta::format_time $hold_ff_before 1] \
-  [sta::format_time $hold_ss_before 1]]
+  [sta::format_time $hold_ss_before 1] $slew_before $capacitance_before]
 puts "eco: routed block has $before"
 
 # Describe a cell by its master and place, then by the net on each pin
@@ -45,9 +47,10 @@ set added 0
 set changed 0
 set violations 0
 array set touched {}
-if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0} {
+if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0 &&
+    $slew_before == 0 && $capacitance_before == 0} {
   # Pass the routed block through unchanged
-  puts "eco: no setup or hold violation, the routed database passes through"
+  puts "eco: no timing or electrical violation, the routed database passes through"
   foreach suffix {odb def spef} {
     file copy -force $build_dir/6_route.$suffix $build_dir/6_eco.$suffix
   }
@@ -64,6 +67,9 @@ if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0} {
     error "eco: the database holds no global route"
   }
   global_route -start_incremental
+  if {$slew_before > 0 || $capacitance_before > 0} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
 

@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 source flow/stage_report.tcl
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 prepare_design
 set scan_enable_free 1
 set ::clock_tree_built 1

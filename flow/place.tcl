@@ -21,6 +21,14 @@ global_placement -timing_driven -density $place_density
 
 # Stitch the chains along the placement
 source flow/scan_stitch.tcl
+
+# Give each constant input its own tie cell beside it. Synthesis leaves one
+# tie of each kind, whose long nets broke the slew limit at sign-off.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie tie_cell tie_port
+  set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+  repair_tie_fanout -separation $tie_separation $tie_library/$tie_cell/$tie_port
+}
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout

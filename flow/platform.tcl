@@ -11,9 +11,13 @@ foreach lef $cell_lefs {
 }
 read_lef $sram_lef
 
-# Read Liberty, cells first so that times are in ps and loads in fF
-define_corners ss ff
-foreach {corner kit_corner} {ss SS ff FF} {
+# Read Liberty, cells first so that times are in ps and loads in fF. A timing
+# view is written in a session that holds its own corner alone, because with
+# both loaded the fast view takes the slow clock-to-output.
+set corners [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : {ss ff}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set kit_corner [string toupper $corner]
   foreach vt {LVT SLVT} {
     foreach lib [kit_libs $vt $kit_corner] {
       read_liberty -corner $corner $lib

@@ -76,6 +76,7 @@ set scan_strip_columns 2
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+set tie_separation 0.0
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*}
 set setup_margin 0.0
 set hold_margin 10.0
@@ -88,6 +89,7 @@ set clock_gate_tree_cell ICGx2_ASAP7_75t_SL
 set sram_clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_leaf_offset_limit 5.0
 set clock_insertion_limit_ps 350.0
 set clock_skew_limit_ps 80.0
 

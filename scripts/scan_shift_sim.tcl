@@ -32,31 +32,8 @@ close $handle
 puts "scan_shift_sim: chain lengths $lengths"
 
 # Model the cells from their Liberty functions
-set libraries {}
-foreach vt {LVT SLVT} {
-  lappend libraries {*}[kit_libs $vt SS]
-}
-set read_commands {}
-foreach library $libraries {
-  lappend read_commands "read_liberty -ignore_miss_func $library"
-}
-exec yosys -q -p "[join $read_commands {; }]; write_verilog -noattr $work/cells.v"
-
-# Write the clock gates, which Yosys leaves out: the enable is latched while
-# the clock is low
-set handle [open $work/clock_gates.v w]
-foreach library $libraries {
-  foreach line [split [exec gzip -dcf $library] \n] {
-    if {[regexp {^\s*cell \((ICG\w+)\)} $line -> cell]} {
-      puts $handle "module $cell (input CLK, input ENA, input SE, output GCLK);"
-      puts $handle "  reg enable;"
-      puts $handle "  always_latch if (!CLK) enable = ENA | SE;"
-      puts $handle "  assign GCLK = CLK & enable;"
-      puts $handle "endmodule"
-    }
-  }
-}
-close $handle
+source scripts/cell_models.tcl
+write_cell_models $work
 
 # Build the testbench
 puts "scan_shift_sim: building with Verilator"
