@@ -162,10 +162,11 @@ signoff-scripts: $(BUILD_DIR)/6_final.odb
 	RESET_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/reset_sim.tcl || status=1; \
 	exit $$status
 
-# Run sign-off and the own checks, and fail if either fails
+# Run sign-off and the own checks, and fail if either fails. A run whose
+# figures are to be kept is given SIGNOFF_FLAGS=--record.
 signoff: $(BUILD_DIR)/6_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
