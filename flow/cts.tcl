@@ -119,7 +119,7 @@ estimate_parasitics -placement
 
 # Repair setup at SS, then hold at both corners with margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

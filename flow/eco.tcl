@@ -71,7 +71,7 @@ if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0 &&
     repair_design
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
 
   # Lock the other cells so that legalization moves only new and resized ones
   set locked {}

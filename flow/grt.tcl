@@ -31,7 +31,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # Repair setup and hold on the routed wires
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

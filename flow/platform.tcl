@@ -36,3 +36,13 @@ proc prepare_design {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
   set_wire_rc -clock -layer M5
 }
+
+# Repair hold with the kit's delay cells, which every other repair leaves
+# alone. An HB4xp67 gives about twice the delay of a BUFx2 for 1.4 times its
+# area, and most hold repair sits on the SRAM inputs, whose hold time is 50 ps.
+proc repair_hold {} {
+  global hold_cells hold_margin
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_cells]
+}

@@ -80,6 +80,7 @@ set tie_separation 0.0
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*}
 set setup_margin 0.0
 set hold_margin 10.0
+set hold_cells {HB*_ASAP7_75t_L}
 
 # Clock tree
 # The tree is built in SLVT: in LVT the farthest register sat 387 ps from the
