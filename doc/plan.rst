@@ -172,6 +172,18 @@ The clock pin sits at the southwest corner, and the farthest registers and SRAM 
 The tree is built from the pin over every register, clock gate and SRAM clock gate, with clock wires estimated on M5 and double width and spacing on its root nets.
 Its targets at SS are an insertion delay of at most 350 ps and a skew of at most 80 ps.
 
+The global router takes a leaf net of the tree (one that drives registers) as a signal net, so it is wired mostly on M2 and M3, whose resistance is several times that of M5.
+The builder can leave a leaf buffer at its tree point 30 um from its registers, across an SRAM, and the ten registers of one lane FIFO entry then saw 77 ps of clock slew at TT against the limit of 60 ps.
+The flow therefore moves every leaf buffer that lies more than 5 um from the middle of its sinks to that middle before legalization, which puts the long wire on the buffer's input net, a tree net routed on M4 to M7.
+
+Hold
+~~~~
+
+The SRAM inputs need 50 ps of hold at every corner, against about 30 ps of clock to output of the port registers at FF, so most hold repair sits between the port registers and the SRAMs.
+Hold is repaired at FF and SS after the tree and again after global routing, with a margin of 10 ps, using the kit's delay cells (``HB1xp67`` to ``HB4xp67``).
+No other repair may use them.
+An ``HB4xp67`` gives about twice the delay of a ``BUFx2`` for 1.4 times its area, which halves the number of hold cells.
+
 Power
 -----
 
@@ -357,3 +369,24 @@ Wrappers
 ``ekd_sram`` wraps one ``fakeram_256x64`` with its clock gate: ``clk``, ``clock_enable``, ``scan_en``, ``chip_enable``, ``write_enable``, ``address[7:0]``, ``write_data[63:0]`` and ``read_data[63:0]``.
 ``ekd_clock_gate`` wraps one ``ICGx*`` cell: ``clk``, ``enable``, ``test_enable`` and ``gated_clk``.
 The stock simulation model of ``fakeram_256x64`` ORs each write into the old word, so simulations use the project's own model in ``tb/fakeram_256x64.sv``.
+
+Hand-off views
+--------------
+
+``make views`` writes the views for chip integration into ``build/arbon_ekd/views`` from the final database.
+
+=========================== ===============================================================
+File                        Contents
+=========================== ===============================================================
+``arbon_ekd.gds``           Layout, streamed with the platform's layer map, cells as instances
+``arbon_ekd.lef``           Abstract with pins on M4 and M5 and the occupied layers blocked
+``arbon_ekd_ss.lib``        Timing model at SS, 0.63 V, 100 C, from the extracted wires
+``arbon_ekd_ff.lib``        Timing model at FF, from the extracted wires
+``arbon_ekd.v``             Final netlist without fill, tap and end cells
+``arbon_ekd.spef``          Extracted parasitics of the final layout
+``arbon_ekd.sdc``           Functional-mode constraints as the timer reads them
+=========================== ===============================================================
+
+Each timing model is written in a session that holds its own corner alone, because with both corners loaded the fast model would take the slow clock-to-output times and hide hold misses at the top level.
+The models are written without the driving cell of the block's constraints, which would otherwise count in every arc.
+Note that the SRAM's Liberty view is typical-only, so timing through the SRAM in both models is an estimate.
