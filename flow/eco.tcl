@@ -31,12 +31,6 @@ proc cell_place {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-proc destroy_wire {net} {
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
 proc cell_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -103,11 +97,9 @@ if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0 &&
     if {![info exists place_before($name)]} {
       incr added
       set changed_nets $nets
-      set placed($inst) 1
     } elseif {$place_before($name) ne [cell_place $inst]} {
       incr changed
       set changed_nets $nets
-      set placed($inst) 1
     } else {
       set changed_nets {}
       foreach pin [lsort -unique [concat [dict keys $nets] [dict keys $nets_before($name)]]] {
@@ -135,69 +127,23 @@ if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0 &&
   }
   puts "eco: $added cells added, $changed resized or moved, $removed removed"
 
-  # Reroute the cells beside each new or moved cell in its row too. Their pins
-  # can lose every access point to the new neighbour, and the router then
-  # stops with DRT-1231 on nets that no repair touched.
-  set neighbour_reach 0.5
-  set reach [ord::microns_to_dbu $neighbour_reach]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {![info exists placed($inst)]} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
-  }
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        foreach {pin net_name} [cell_nets $inst] {
-          set touched($net_name) 1
-        }
-        incr neighbours
-        break
-      }
-    }
-  }
-  puts "eco: $neighbours cells lie within $neighbour_reach um of a new or moved cell in its row"
-
-  # Destroy the wires of the touched nets and route them again
-  foreach name [array names touched] {
-    destroy_wire [$block findNet $name]
-  }
-  puts "eco: rerouting [array size touched] nets"
+  # Route the whole block again from its global routes. An incremental
+  # detailed route after the repair stopped on DRT-1231 (a pin with no access
+  # point inside a worker's box) on the SE pins of untouched flops, in two runs
+  # and in three attempts of one run; none of the full detailed routes of this
+  # block has stopped so.
   global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
-  set drc_report $build_dir/reports/6_eco_drc.rpt
-
-  # Route, and on DRT-1231 destroy the wires of the named cells' nets and route
-  # again, at most three times
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $drc_report
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1} message]
-    set route_output [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_output]
-    if {$attempt >= 3 || [llength $pins] == 0} {
-      error "eco: detailed route failed: $message"
-    }
-    foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no cell for pin $pin"
-      }
-      foreach {term net_name} [cell_nets $inst] {
-        destroy_wire [$block findNet $net_name]
-        set touched($net_name) 1
-      }
-    }
-    puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, rerouting their cells' nets"
   }
+  puts "eco: [array size touched] nets changed, rerouting all $rerouted routed nets"
+  set drc_report $build_dir/reports/6_eco_drc.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
   set antennas [check_antennas -report_file $build_dir/reports/6_eco_antennas.txt]
 
   # Count the markers left by the router
@@ -219,7 +165,7 @@ if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0 &&
 }
 
 write_stage_summary 6_eco "before the ECO" $before "cells added" $added "cells resized or moved" $changed \
-  "nets rerouted" [array size touched] "router violations" $violations "antenna violations" $antennas
+  "nets changed" [array size touched] "router violations" $violations "antenna violations" $antennas
 if {$violations > 0} {
   error "eco: $violations router violations remain"
 }
