@@ -61,9 +61,11 @@ while {[llength $pending] > 0} {
 }
 puts "cts: non-default rule on $root_nets root nets"
 
-# Move each leaf buffer to the middle of its sinks. The global router takes
-# leaf nets as signal nets, mostly on M2 and M3, so a leaf buffer left at its
-# tree point 30 um from its registers gave them 77 ps of clock slew at TT.
+# Move each leaf buffer that lies far from the middle of its sinks to that
+# middle. The global router takes leaf nets as signal nets, mostly on M2 and
+# M3, so a leaf buffer left at its tree point 33 um from its registers gave
+# them 77 ps of clock slew at TT. Moving the leaves that lie 5 to 15 um away
+# as well spread the nets above them and added 17 ps of insertion delay at SS.
 set tree_cells [concat $clock_buffers $clock_root_buffer]
 set moved 0
 set farthest 0.0

@@ -20,10 +20,11 @@ if {[catch {global_route -congestion_report_file $congestion_report -verbose} me
 
 # Repair slew and capacitance on the routed wires, then rebuild the touched routes.
 # Extracted wires after detailed routing gave up to 7% more slew than these
-# estimates (342 ps against the 320 ps limit on a 55-load net), so the repair
-# aims 15% inside the limits.
+# estimates (342 ps against the 320 ps limit on a 55-load net), and later two
+# nets that this repair had left 15% inside the limit came out at 338 ps, so
+# the repair aims 25% inside the slew limit.
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 25 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

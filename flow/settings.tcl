@@ -90,7 +90,7 @@ set clock_gate_tree_cell ICGx2_ASAP7_75t_SL
 set sram_clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_leaf_offset_limit 5.0
+set clock_leaf_offset_limit 20.0
 set clock_insertion_limit_ps 350.0
 set clock_skew_limit_ps 80.0
 
