@@ -6,3 +6,5 @@ first route (no scan),78e4e3a,GDS and whole sign-off (SIGNOFF FAIL),88.7 (+95.5 
 scan order by clock gate,ff43ad0,global route,59.4,0,10.0,0,,,62108,06_scan_order.rst
 first scan route and whole sign-off,03ab7ad,GDS and whole sign-off (SIGNOFF FAIL: electrical),86.3 (+86.3 sign-off),0,+1.5 (sign-off),0,0,10789,72166,07_scan_signoff.rst
 chains by clock gate route and whole sign-off,228b0e4,GDS and whole sign-off (SIGNOFF FAIL: electrical and clocks),81.0 (+81.0 sign-off),0,+2.8 (sign-off),0,0,10058,62113,08_scan_order_signoff.rst
+clean checkout with tie and leaf fixes,3582cbd,detailed route; ECO stopped on DRT-1231,75.8,0,-9.3 (flow),0,0,,62152,09_eco_access.rst
+whole sign-off with delay-cell hold repair and full-reroute ECO,be411eb (from 730c53c),GDS and whole sign-off (SIGNOFF FAIL: routing 1 marker; pending rows to remove),84.0 (+84.0 sign-off),0,+8.6 (sign-off),0,0 (router); 1 (sign-off),9972,60083,10_hold_cells_signoff.rst

@@ -53,7 +53,7 @@ Flat timing across a hierarchy does not apply: the block is a single flat level.
 
 ## Tools
 
-The project needs these tools on the path: `signoff` (the sign-off command, which judges every check), Yosys with `read_slang`, OpenROAD, Verilator, KLayout and Python 3.
+The project needs these tools on the path: `signoff` (the sign-off command, which judges every check), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
 The ASAP7 platform files are read where the OpenROAD flow scripts install them (`$FLOW_HOME/platforms/asap7`); none are copied into this repository.
 
 ## Running
@@ -64,20 +64,23 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the model's tests, `signoff run signoff/arbon_ekd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check.
+It runs the model's tests, `signoff run signoff/arbon_ekd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state reset simulation of the placed netlist.
 From an empty build folder it takes about 11 minutes on four threads.
 
 Each stage rebuilds only when the content of its inputs changes:
 
 ```
 make synth floorplan pdn place    # build/arbon_ekd/1_synth.v to 4_place.odb
-make cts grt route final gds      # 5_cts.odb to 6_final.gds
-make scan-sim                     # shift through all eight chains
+make cts grt route eco final gds  # 5_cts.odb to 6_final.gds
 make signoff                      # sign-off and the project's own scripts
+make views                        # hand-off views in build/arbon_ekd/views
+make reset-sim                    # four-state reset simulation of the final netlist
 make build/arbon_ekd/6_final.png  # layout picture
 ```
 
-A full run to GDS takes about 40 minutes on twelve threads and needs about 25 GB of memory in detailed routing.
+The `eco` stage passes the routed block through when the flow's timing after extraction shows no setup, hold, slew or capacitance violation, and otherwise repairs it on the extracted wires and routes the whole block again from its global routes.
+`make views` writes the GDS, LEF, netlist, SPEF, SDC and Liberty at SS and FF for chip integration (`doc/plan.rst`, Hand-off views).
+A full run to GDS takes about an hour on twelve threads and needs about 25 GB of memory in detailed routing, so two runs must not route at the same time.
 
 ## Repository
 
