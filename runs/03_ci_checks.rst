@@ -24,3 +24,6 @@ Each failure that CI must catch in the flow was planted once in a scratch checko
 
 The floorplan check was also seen to fail on SRAM 0 turned upright and ``out_valid`` moved to the west edge.
 The unconnected-pin loop in ``flow/pdn.tcl`` (a supply pin on no net) was not planted, because ``global_connect`` always connects the kit's cells; ``check_power_grid`` covers a supply that is on its net but not reached.
+
+The four-state reset simulation (``scripts/reset_sim.tcl``) was run on the final netlist of commit 228b0e4 with ``rst_n`` held low for 4, 0 and 1 cycles (``RESET_PLUSARGS=+reset_cycles=N``).
+At 4 cycles, the specification's minimum, it passed; at 0 and 1 cycles it failed, with ``cmd_ready``, ``axi_arvalid``, ``axi_rready``, ``out_valid`` and ``status_error`` unknown one cycle after reset, and exited 1.

@@ -1,15 +1,15 @@
 name,figure,value
 arbon_ekd,bench_limb_cycles,32768
 arbon_ekd,bench_tile_latency_cycles,4
-arbon_ekd,cell_area_um2,10057.5
+arbon_ekd,cell_area_um2,9978.51
 arbon_ekd,core_area_um2,25404.6
 arbon_ekd,die_area_um2,26828.8
 arbon_ekd,excepted_endpoints,0
 arbon_ekd,exceptions,2
-arbon_ekd,hold_slack_ns,0.002786
+arbon_ekd,hold_slack_ns,0.009041
 arbon_ekd,period_ns,1
-arbon_ekd,power_mw,51.3841
-arbon_ekd,setup_slack_ns,0.080961
+arbon_ekd,power_mw,51.0801
+arbon_ekd,setup_slack_ns,0.082369
 arbon_ekd,synth_cells,55243
 arbon_ekd,timed_endpoints,52312
-arbon_ekd,wire_length_um,578191
+arbon_ekd,wire_length_um,575624

@@ -6,48 +6,49 @@ It is a flat hard macro, `arbon_ekd`, in ASAP7 at 1.0 GHz, with eight `fakeram_2
 
 ![Routed layout, cells coloured by unit](runs/final.png)
 
-The design is **not signed off**.
-The last whole sign-off run, on the layout of commit 228b0e4, gave SIGNOFF FAIL with 26 checks passed and two failed: 12 pins over the Liberty slew limit, all on one tie cell's net, and a clock-pin slew of 77 ps against 60 ps at TT on the ten registers of one FIFO entry.
+The layout of commit 9cf9bb7 is **signed off**: one `make signoff` from a clean checkout gave SIGNOFF PASS with 28 checks passed and six not applicable (run 12, `runs/12_clean_signoff.rst`), and the project's own scripts passed on the same layout.
+What remains open is listed below; the largest item is the placed cell count, 20% above the plan's estimate.
 
 ## Targets and results
 
-Sign-off figures come from `signoff run signoff/arbon_ekd.toml` on the layout of commit 228b0e4 (`runs/08_scan_order_signoff.rst`, `runs/signoff.csv`), and the project's own scripts ran on the same layout; the testbench figures are the same in that run.
+Sign-off figures come from `signoff run signoff/arbon_ekd.toml -j 12 --record` in `make signoff` on the layout of commit 9cf9bb7 (`runs/12_clean_signoff.rst`, `runs/signoff.csv`, `runs/signoff_excerpt.txt`), and the project's own scripts ran in the same `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Limb time | at most 32,800 cycles | 32,768 | sign-off bench, `test=workload` |
 | Tile latency | at most 5 cycles | 4 | sign-off bench, `test=latency` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +81.0 ps | sign-off slack |
-| Hold at FF, 8 ps, func and shift | no negative slack | +2.8 ps | sign-off slack |
-| Clock insertion delay at SS | at most 350 ps | 339.5 ps | `scripts/check_clock.tcl` |
-| Clock skew at SS | at most 80 ps | 52.1 ps | `scripts/check_clock.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 77.1 ps on 10 of 12,563 pins | sign-off clocks |
-| Stall path and credit loop | one cycle, no exception | +411.8 ps and +601.9 ps at SS | `scripts/report_paths.tcl`, `runs/paths_ss.txt` |
-| Static IR drop | at most 3% per rail | 1.45% | sign-off ir |
-| SLVT share | at most 28% of cells | 5.0% | `scripts/check_vt.tcl` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +82.4 ps | sign-off slack |
+| Hold at FF, 8 ps, func and shift | no negative slack | +9.0 ps | sign-off slack |
+| Clock insertion delay at SS | at most 350 ps | 341.9 ps | `scripts/check_clock.tcl` |
+| Clock skew at SS | at most 80 ps | 54.9 ps | `scripts/check_clock.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 49.3 ps | sign-off clocks |
+| Stall path and credit loop | one cycle, no exception | +414.5 ps and +602.0 ps at SS | `scripts/report_paths.tcl`, `runs/paths_ss.txt` |
+| Static IR drop | at most 3% per rail | 1.58% | sign-off ir |
+| SLVT share | at most 28% of cells | 5.2% | `scripts/check_vt.tcl` |
 | Outline | 1.5:1 at 54% starting utilization | 195.21 x 130.14 um core, 53.9% | `scripts/check_floorplan.tcl` |
-| Placed cells | about 50,000 | 62,113 | sign-off placement |
-| Slew, capacitance, fanout | Liberty limits | 12 pins over the slew limit, worst 381 ps | sign-off electrical |
+| Placed cells | about 50,000 | 60,097 | sign-off placement |
+| Slew, capacitance, fanout | Liberty limits | no violation | sign-off electrical |
 | DRC and LVS | no class of error beyond a stock block's | none beyond the stock rules, LVS pass | sign-off drc, lvs |
-| Coverage and mutants | 90%, and 85% and 70% caught | 100% lines and branches, 29 of 30 and 20 of 20 | sign-off coverage, mutants |
-| Power in the workload | | 51.4 mW, 20.1 mW in the SRAMs | sign-off power |
+| Coverage and mutants | 90%, and 85% and 70% caught | 100% lines and branches, 93.3% and 100% | sign-off coverage, mutants |
+| Power in the workload | | 51.1 mW, 20.1 mW in the SRAMs | sign-off power |
+
+The SRAM's Liberty view is typical-only, so the power, IR drop and SRAM path timing rest on an abstract model and are estimates.
 
 ## What is closed and what is open
 
 Closed:
 - The port specification and plan (`doc/interface.rst`, `doc/plan.rst`) and the review table (`doc/design_review.rst`).
 - The reference model (`model/`) with FIPS 202 figures and hand-worked tile-order cases.
-- The full RTL at two expanders and the self-checking testbench of twelve runs, which pass signoff's bench, coverage, mutant and gate-level checks.
-- Constraints for the `func` and `shift` modes, and the flow from synthesis through scan insertion, clock tree, routing and GDS.
-- Timing, clock insertion and skew, DRC, LVS, IR drop, equivalence, gate-level simulation and the project's own clock, Vt, floorplan and path scripts on the last routed layout, and the scan shift simulation on its placed netlist.
+- The full RTL at two expanders, frozen at commit 598d7ef (`runs/11_rtl_freeze.rst`), and the self-checking testbench of twelve runs, which pass sign-off's bench, coverage, mutant and gate-level checks.
+- Constraints for the `func` and `shift` modes, and the flow from synthesis through scan insertion, clock tree, routing, a post-route timing ECO, fill and GDS, with the hand-off views (`make views`).
+- Sign-off in both modes at SS, TT and FF on the routed layout of commit 9cf9bb7, and the project's own scripts on it: clock insertion and skew, Vt share, floorplan and chains, stall and credit paths, the scan shift simulation of the final netlist and the four-state reset simulation of the final netlist.
+- Coverage, mutants and the four-state reset simulation of the placed netlist run in CI.
 
-Open, each in `signoff/pending` with its figure:
-- The slew of one tie cell's net with 21 loads, and the clock-pin slew of one FIFO entry's leaf net.
-- The placed cell count: 62,113 against about 50,000 planned; the synthesized cells came out 40% above the plan's estimate, and about 4,100 cells are hold buffers.
-- The short four-state Icarus simulation of the reset, which is not written yet.
-- A scripted timing ECO on the routed database exists (`flow/eco.tcl`) but is not yet part of the flow.
-- One surviving mutant (`rtl/ekd_writer.sv`, the `!hold` term of a port's load-gate enable), which cannot change any output because the stall already gates the read request, so no test can catch it.
-- The RTL is not frozen yet.
+Open:
+- The placed cell count: 60,097 against about 50,000 planned (`signoff/pending`). The synthesized netlist already has 55,243 cells, 40% above the plan's estimate; 2,107 are delay cells from hold repair and 3,941 are tap and end cells.
+- The timing ECO reroutes the whole block when it repairs anything, because its incremental detailed route stopped on DRT-1231 (a pin with no access point inside a router worker's box) in two runs (`runs/09_eco_access.rst`, `runs/10_hold_cells_signoff.rst`); the cause was not found. In run 12 it added 62 hold cells for the flow's own hold reading of -6.8 ps at FF.
+- Two mutants survive, both in logic that a reading of the RTL shows no input can change (`runs/11_rtl_freeze.rst`); no proof of that was run.
+- The SRAM's simulation model and typical-only Liberty view are the kit's abstract; figures through the SRAM are estimates.
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
 
@@ -80,7 +81,8 @@ make build/arbon_ekd/6_final.png  # layout picture
 
 The `eco` stage passes the routed block through when the flow's timing after extraction shows no setup, hold, slew or capacitance violation, and otherwise repairs it on the extracted wires and routes the whole block again from its global routes.
 `make views` writes the GDS, LEF, netlist, SPEF, SDC and Liberty at SS and FF for chip integration (`doc/plan.rst`, Hand-off views).
-A full run to GDS takes about an hour on twelve threads and needs about 25 GB of memory in detailed routing, so two runs must not route at the same time.
+A full run to GDS takes about 85 minutes on twelve threads when the ECO reroutes, and needs about 27 GB of memory in detailed routing, so two runs must not route at the same time.
+`make signoff SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`; without it, sign-off's `record` check compares the run with that file.
 
 ## Repository
 
