@@ -5,7 +5,10 @@ BUILD_DIR ?= build/$(DESIGN)
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export BUILD_DIR THREADS RTL_FILES FLOW_HOME
+FLOW_GRADE ?=
+SIGNOFF_NAME ?= $(DESIGN)
+SIGNOFF_THREADS ?= $(THREADS)
+export BUILD_DIR THREADS RTL_FILES FLOW_HOME FLOW_GRADE
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -39,7 +42,7 @@ place: $(BUILD_DIR)/4_place.odb
 image: $(BUILD_DIR)/4_place.png
 
 # Stage inputs, by content
-PLATFORM_TCL := flow/platform.tcl flow/settings.tcl
+PLATFORM_TCL := flow/platform.tcl flow/settings.tcl $(FLOW_GRADE)
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(PLATFORM_TCL) constraints/arbon_ekd_func.sdc
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(PLATFORM_TCL)
@@ -103,7 +106,7 @@ reset-sim: $(BUILD_DIR)/6_final.odb scripts/reset_sim.tcl scripts/reset_sim.sv
 	RESET_DB=$< $(OPENROAD) scripts/reset_sim.tcl
 
 # Clock tree, routing, timing ECO, fill and GDS
-.PHONY: cts grt route eco final gds views views-1.0 signoff-scripts signoff
+.PHONY: cts grt route eco final gds views views-1.0 views-1.1 layout-views signoff-scripts signoff
 
 cts: $(BUILD_DIR)/5_cts.odb
 grt: $(BUILD_DIR)/6_grt.odb
@@ -142,12 +145,16 @@ $(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.hash
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/6_grt.log
 	$(call check_log,$(LOGS)/6_grt.log)
 
+# Detailed routing takes up to 33 GB, so the stages that route take turns
+# under one lock when builds run side by side
+HEAVY = flock build/heavy.lock
+
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.hash
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	$(HEAVY) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 	$(call check_log,$(LOGS)/6_route.log)
 
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.hash
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	$(HEAVY) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
 	$(call check_log,$(LOGS)/6_eco.log)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.hash
@@ -159,9 +166,12 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream.py
 
 # Hand-off views: GDS, LEF, netlist, SPEF and SDC, and Liberty at SS and FF,
 # each Liberty view from a session of its own corner. make views builds the
-# current release's (1.1, the ECO's) and make views-1.0 release 1.0's.
-views: eco-views
-views-1.0: $(BUILD_DIR)/views/$(DESIGN)_ss.lib $(BUILD_DIR)/views/$(DESIGN)_ff.lib \
+# current release's (2.0, the grade's), make views-1.1 the ECO's and make
+# views-1.0 release 1.0's.
+views: grade-views
+views-1.1: eco-views
+views-1.0: layout-views
+layout-views: $(BUILD_DIR)/views/$(DESIGN)_ss.lib $(BUILD_DIR)/views/$(DESIGN)_ff.lib \
   $(BUILD_DIR)/views/$(DESIGN)_scan_chains.txt
 
 $(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.gds flow/views.tcl
@@ -187,19 +197,8 @@ define own_checks
 	exit $$status
 endef
 
-signoff-scripts: $(BUILD_DIR)/6_final.odb views-1.0
-	$(call own_checks,$(BUILD_DIR),build/signoff/$(DESIGN))
-
-# Sign off release 1.0 and the ECO of release 1.1, each with its own
-# checks, and fail if any fails. A run whose figures are to be kept is given
-# SIGNOFF_FLAGS=--record.
-signoff: $(BUILD_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME) || status=1; \
-	$(MAKE) eco-signoff-scripts || status=1; \
-	exit $$status
+signoff-scripts: $(BUILD_DIR)/6_final.odb layout-views
+	$(call own_checks,$(BUILD_DIR),build/signoff/$(SIGNOFF_NAME))
 
 early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/4_place.odb --out build/signoff/$(DESIGN).early
@@ -215,7 +214,7 @@ model-test:
 formal:
 	python3 formal/run_proofs.py --build build/formal -j 3
 
-ci: model-test bench ci-eco place early check-floorplan
+ci: model-test bench ci-eco grade-early place early check-floorplan
 	RESET_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD) scripts/reset_sim.tcl
 
 FORCE:
@@ -230,15 +229,21 @@ eco-synth: $(ECO_DIR)/1_synth.v
 $(ECO_STAMPS)/sources.hash: FORCE
 	$(call hash_inputs,design.json $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES) eco/copy_design.py)
 
-$(ECO_SRC)/design.json: $(ECO_STAMPS)/sources.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+# Copy the RTL, bench and design description into a folder, apply patches
+# in order, and point the copy's design description at the patched files
+define patched_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb design.json $(1)/
+	for patch in $(2); do \
+	  echo "sources: applying $$patch to $(1)"; \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
 	done
-	python3 eco/copy_design.py $(ECO_SRC)
+	python3 eco/copy_design.py $(1) $(3)
+endef
+
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/sources.hash
+	$(call patched_sources,$(ECO_SRC),$(ECO_PATCHES))
 
 $(ECO_STAMPS)/synth.hash: $(ECO_SRC)/design.json FORCE
 	$(call hash_inputs,$(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.sv flow/synth.tcl flow/settings.tcl)
@@ -271,7 +276,7 @@ $(ECO_STAMPS)/layout.hash: $(BUILD_DIR)/6_final.odb FORCE
 
 $(ECO_DIR)/6_final.odb: $(ECO_STAMPS)/layout.hash
 	@mkdir -p $(ECO_LOGS)
-	BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR) THREADS=$(ECO_THREADS) $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
+	BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR) THREADS=$(ECO_THREADS) $(HEAVY) $(OPENROAD) eco/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
 	$(call check_log,$(ECO_LOGS)/eco.log)
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/stream.py
@@ -295,7 +300,7 @@ eco-signoff-scripts: $(ECO_DIR)/6_final.odb eco-views $(ECO_DIR)/1_synth.v
 # Sign off the ECO alone, with its own checks
 eco-signoff: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
 	status=0; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME) || status=1; \
 	$(MAKE) eco-signoff-scripts || status=1; \
 	exit $$status
 
@@ -314,3 +319,149 @@ eco-check-fault: $(ECO_DIR)/6_final.odb
 # The ECO's bench in CI
 ci-eco: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/$(ECO_NAME).ci
+
+# Rules of the 1.2 GHz grade, release 2.0
+
+# The grade is release 1.1's function with the patches in grade/, built from
+# synthesis at 833 ps in a folder of its own with the settings of
+# flow/grade_1g2.tcl, at a fixed thread count so that it repeats exactly.
+# Each stage runs the flow's own rule with the grade's folder and settings.
+GRADE_NAME := arbon_ekd_1g2
+GRADE_DIR := build/$(GRADE_NAME)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_STAMPS := $(GRADE_DIR)/stamps
+GRADE_SETTINGS := flow/grade_1g2.tcl
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_CONFIG := signoff/$(GRADE_NAME).toml
+GRADE_THREADS := 12
+GRADE_PERIOD_NS := 0.833
+GRADE_RTL = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_SRC)/design.json)
+GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) FLOW_GRADE=$(GRADE_SETTINGS) THREADS=$(GRADE_THREADS) \
+  SIGNOFF_NAME=$(GRADE_NAME) RTL_FILES="$(GRADE_RTL)"
+
+# The grade's sign-off runs under the release bars once nothing of it is
+# pending, and as a plain run while it has open rows
+GRADE_SIGNOFF_FLAGS ?= $(if $(shell grep -s '^$(GRADE_NAME):' signoff/pending),,$(SIGNOFF_FLAGS))
+
+GRADE_STAGES := synth floorplan pdn place cts grt route eco final gds image check-floorplan
+.PHONY: grade-sources grade-views grade-signoff grade-signoff-scripts grade-rtl-proof grade-rtl-proof-fault grade-early \
+  $(addprefix grade-,$(GRADE_STAGES))
+
+grade-sources: $(GRADE_SRC)/design.json
+
+$(GRADE_STAMPS)/sources.hash: FORCE
+	$(call hash_inputs,design.json $(RTL_FILES) $(wildcard tb/*) $(GRADE_PATCHES) eco/copy_design.py)
+
+$(GRADE_SRC)/design.json: $(GRADE_STAMPS)/sources.hash
+	$(call patched_sources,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_PERIOD_NS))
+
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_SRC)/design.json
+	$(GRADE_MAKE) $*
+
+grade-views: $(GRADE_SRC)/design.json
+	$(GRADE_MAKE) layout-views
+
+grade-signoff-scripts: $(GRADE_SRC)/design.json
+	$(GRADE_MAKE) signoff-scripts
+
+# Prove the grade's command decoder equal to release 1.1's, and see the
+# proof fail on a decoder whose staging enable ignores the head's valid
+grade-rtl-proof: $(GRADE_SRC)/design.json $(ECO_SRC)/design.json
+	yosys -q -c grade/prove_rtl.tcl
+
+grade-rtl-proof-fault: $(GRADE_SRC)/design.json $(ECO_SRC)/design.json
+	rm -rf build/proof_fault
+	cp -r $(GRADE_SRC)/rtl build/proof_fault
+	sed -i 's/assign staging_enable\[pair\] = head_valid \&\& /assign staging_enable[pair] = /' build/proof_fault/ekd_cmd.sv
+	! grep -q 'staging_enable\[pair\] = head_valid' build/proof_fault/ekd_cmd.sv
+	! PROVE_GRADE_RTL=build/proof_fault yosys -q -c grade/prove_rtl.tcl
+	@echo "grade-rtl-proof-fault: the proof failed on the changed decoder, as it must"
+
+# The grade's constraints on its synthesized netlist, for CI
+grade-early: grade-synth
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --early $(GRADE_DIR)/1_synth.v --out build/signoff/$(GRADE_NAME).early
+
+grade-bench: $(GRADE_SRC)/design.json
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(GRADE_NAME).bench
+
+# Sign off the grade alone, with its own checks
+grade-signoff: grade-gds
+	status=0; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) $(GRADE_SIGNOFF_FLAGS) --out build/signoff/$(GRADE_NAME) || status=1; \
+	$(MAKE) grade-signoff-scripts || status=1; \
+	exit $$status
+
+# Release sign-off
+
+# Compare the rebuilt final DEF and netlist of releases 1.0 and 1.1 with
+# their committed digests, and see the comparison fail on a changed netlist
+.PHONY: check-digests check-digests-fault signoff-1.0 signoff-1.1 signoff-2.0 signoff-digests grade-bench
+
+check-digests: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb
+	scripts/check_digests.sh
+
+check-digests-fault: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb
+	rm -rf build/digest_fault
+	mkdir -p build/digest_fault/build/$(DESIGN) build/digest_fault/build/$(ECO_NAME)
+	ln -s $(abspath $(BUILD_DIR))/6_final.def $(abspath $(BUILD_DIR))/6_final.v build/digest_fault/build/$(DESIGN)/
+	ln -s $(abspath $(ECO_DIR))/6_final.def build/digest_fault/build/$(ECO_NAME)/
+	sed 's/^module /module  /' $(ECO_DIR)/6_final.v > build/digest_fault/build/$(ECO_NAME)/6_final.v
+	! scripts/check_digests.sh build/digest_fault
+	@echo "check-digests-fault: the digest check failed on a netlist with one changed line, as it must"
+
+# Each release's sign-off writes its exit status and lets make go on, so
+# that one run judges all three releases. Up to SIGNOFF_JOBS builds and
+# sign-offs run side by side, the routes and ECO stages take turns under the
+# lock, and each sign-off run gets SIGNOFF_THREADS threads.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_STATUS := build/signoff/status
+
+signoff-1.0: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/1.0
+
+signoff-1.1: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
+	$(MAKE) eco-signoff || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/1.1
+
+signoff-2.0:
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
+	$(MAKE) grade-signoff || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/2.0
+
+signoff-digests: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
+	scripts/check_digests.sh || status=1; \
+	$(MAKE) check-pins || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/digests
+
+# The grade's sign-off keeps the pins and outline of release 1.0's power-grid
+# database, which must equal release 1.1's final ones. The floorplan
+# database, which has no supply pins yet, must fail the comparison.
+.PHONY: check-pins check-pins-fault
+check-pins: $(BUILD_DIR)/3_pdn.odb $(ECO_DIR)/6_final.odb
+	PINS_FROM=$(BUILD_DIR)/3_pdn.odb PINS_TO=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/compare_pins.tcl
+
+check-pins-fault: $(BUILD_DIR)/2_floorplan.odb $(ECO_DIR)/6_final.odb
+	! PINS_FROM=$(BUILD_DIR)/2_floorplan.odb PINS_TO=$(ECO_DIR)/6_final.odb $(OPENROAD) scripts/compare_pins.tcl
+	@echo "check-pins-fault: the floorplan database's pins differ from the final ones, as they must"
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	date +"signoff: started %F %T"
+	$(MAKE) -j $(SIGNOFF_JOBS) SIGNOFF_THREADS=4 signoff-1.0 signoff-1.1 signoff-2.0 signoff-digests
+	date +"signoff: ended %F %T"
+	status=0; \
+	for item in 1.0 1.1 2.0 digests; do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$item 2>/dev/null || echo missing); \
+	  echo "signoff: $$item exit status $$result"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; \
+	exit $$status

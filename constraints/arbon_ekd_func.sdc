@@ -2,8 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 
-# Clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Clock, 1,000 ps for releases 1.0 and 1.1 and 833 ps for the 1.2 GHz grade
+if {![info exists clock_period_ps]} {
+  set clock_period_ps 1000
+}
+create_clock -name clk -period $clock_period_ps [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -522,3 +522,110 @@ The integration notes list what each file holds and how to use it at the top lev
 Each timing model is written in a session that holds its own corner alone, because with both corners loaded the fast model would take the slow clock-to-output times and hide hold misses at the top level.
 In run 12 the clock-to-output of ``out_valid`` at the smallest load reads 420.9 ps in the SS model and 263.7 ps in the FF model.
 The models are written without the driving cell of the block's constraints, which would otherwise count in every arc.
+
+1.2 GHz grade (release 2.0)
+---------------------------
+
+Release 2.0 is a faster speed grade of release 1.1: the same function, ports, die, core, rows, pins and pin order, closed with ``clk`` at 833 ps (1.2 GHz) instead of 1,000 ps.
+The top level swaps the macro without moving anything.
+Every other target of the specification stands, and the grade's limits come from the same locked limits file, which bounds the period from above.
+
+Derived figures
+~~~~~~~~~~~~~~~
+
+The port budgets stay in picoseconds, because the neighbouring blocks' delays do not shrink with this block's clock.
+What is left inside the block, from the mean clock arrival and before the 30 ps setup uncertainty, shrinks by 167 ps on every port.
+
+================== ============ ================= =================
+Interface          Outside      Inside at 1.0 GHz Inside at 1.2 GHz
+================== ============ ================= =================
+Output stream      350 ps       650 ps            483 ps
+Command stream     450 ps       550 ps            383 ps
+AXI                550 ps       450 ps            283 ps
+Reset, status      500 ps       500 ps            333 ps
+================== ============ ================= =================
+
+The specification's 2.5 mW for each SRAM is at full rate at 1.0 GHz.
+At the same energy per access it is 3.0 mW at 1.2 GHz.
+The SRAM's Liberty power in the workload was 2.15 to 2.17 mW at 1,000 ps (run 18), which scales to about 2.58 to 2.60 mW at 833 ps, so the grade's sign-off adds 0.45 mW to each SRAM and counts each at 3.03 mW or more.
+
+The core stays at release 1.1's 195.21 x 130.14 um (25,404.6 um2).
+Synthesis at 833 ps gives about the same netlist as at 1,000 ps, 8,074.6 um2 of cells against 8,073.5 um2, so the starting utilization stays at 53.9%.
+Release 1.1 ended at 61.8% after the clock tree, hold cells and repair; the grade is expected to end between 62% and 65%, since timing repair at the shorter period resizes and buffers more.
+The clock insertion delay does not depend on the period, so the grade has the same 8 ps of margin under its 350 ps cap as release 1.1, and its tree is built with the same settings.
+
+Failing paths of release 1.1 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's final database was timed at SS with its sign-off SPEF and the functional constraints at 833 ps, nothing else changed, by ``scripts/classify_paths.tcl`` in a session of its own.
+It has 121 failing endpoints, a worst slack of -84.7 ps and a total of -2,346.1 ps.
+Each endpoint's worst path is sorted by its start and end (port, clock-gate enable, SRAM arc, or register in its unit), and the table gives the cells on the path and the distance that it travels.
+
+================== ===================== ======== ======= ========== ===== ========
+Class              From, to              Endpoint Worst   Total      Cells Travel
+                                         s        (ps)    (ps)             (um)
+================== ===================== ======== ======= ========== ===== ========
+Clock-gate enable  Command decoder       14       -84.7   -856.1     10    135
+                   (staging table)
+Clock-gate enable  Command decoder       10       -77.9   -533.7     10    141
+                   (slot seed and
+                   header gates)
+AXI input port     ``axi_rdata``,        90       -32.9   -858.0     6     32
+                   ``axi_rresp``,
+                   ``axi_arready`` to
+                   the fetch controller
+Scan input in      ``scan_in[6]`` to     1        -11.5   -11.5      2     146
+functional mode    the first flop of
+                   its chain
+Between units      Expander to sampler   5        -29.2   -56.1      8     211
+Between units      Sampler to writer     1        -30.6   -30.6      9     179
+================== ===================== ======== ======= ========== ===== ========
+
+No path through an SRAM arc fails, and no path inside a unit fails.
+Only 283 endpoints lie under +60 ps: the Keccak rounds, the modulus compare, the stall and the credit loop all keep more than 60 ps at 833 ps.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+Clock-gate enables.
+A clock gate is clocked about 138 ps ahead of the registers (187 ps against 325 ps at SS), because the registers behind it sit a gate and a buffer level further down the tree.
+The command decoder's staging and seed enables start at the input queue's read pointer, go through the 64-bit head select, the opcode compare, ``first_waits`` and ``advance``, and reach the gate's enable after 10 cells.
+Inside a packet the parser is never idle, so no header waits and ``advance`` equals ``head_valid``.
+The grade's RTL patch (``grade/rtl.patch``) writes the staging and seed enables, and the configuration header's latch, with ``head_valid``, which takes the head select and opcode decode off them and leaves a few gates from the queue count and the beat index.
+This is the one change that only the RTL can make; it adds no register and no cycle, and ``make grade-rtl-proof`` proves the patched decoder equal to release 1.1's.
+The two slot header gates (-21 ps) still take the opcode and the descriptor check, which are part of their function, and are left to synthesis and repair at 833 ps.
+
+AXI input ports.
+The inputs lose exactly 167 ps.
+On ``axi_rdata`` two hold cells of 81 to 84 ps each sit ahead of every input register, put there by hold repair at 1,000 ps, where setup had room; at FF the same paths keep 17 to 55 ps of hold slack.
+``axi_arready`` goes through five levels of queue-count logic.
+The grade repairs setup at 833 ps from placement onward, so hold repair can no longer buy hold with setup on these paths, and setup repair can resize the queue-count logic, with SLVT where it helps.
+The clocks check keeps the port registers within 5% of the period (41.7 ps) of the mean arrival, so no useful skew beyond that is planned.
+
+Scan input in functional mode.
+Each chain's first flop lies up to 146 um from its south pin, and the wire between them is timed against the 500 ps budget in the functional mode.
+Setup repair at 833 ps buffers it.
+
+Between units.
+The expander's word index drives the squeeze-buffer select through flops of the smallest size and across 211 um to the sampler, and the sampler's read pointer drives the writer's data select across 179 um.
+Both kept slack at 1,000 ps and were not repaired; at 833 ps setup repair sizes and buffers them.
+
+Settings of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/grade_1g2.tcl`` holds the grade's settings, which replace the flow's when ``FLOW_GRADE`` names it, and ``make grade-*`` runs each stage of the flow with them in ``build/arbon_ekd_1g2``.
+
+- Synthesis targets 833 ps, from release 1.1's RTL with ``grade/rtl.patch``.
+- The floorplan takes release 1.1's core instead of sizing one from the netlist, and places the SRAMs and pins by the same script, which gives the same pins.
+- Setup is repaired with 20 ps of margin at placement, after the clock tree and at global routing, because release 1.0's worst path lost 17 ps between the tree and global routing.
+- Repair may use SLVT cells; the grade plans an SLVT share under 15% against the limit of 28%.
+- The timing ECO after routing repairs what extraction shows and routes only the nets it touched, with the other nets free to move, on the routed database. A whole-block reroute is a fallback, which the log names.
+
+Release run schedule
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds releases 1.0, 1.1 and 2.0 from an empty build folder and signs off all three.
+It runs up to three jobs side by side (``SIGNOFF_JOBS``): release 1.0's flow, the grade's flow, and then release 1.1's ECO and the sign-offs as their inputs appear.
+Detailed routing and the ECO stages take 27 to 33 GB each of the machine's 48, so they take turns under one lock (``build/heavy.lock``).
+Each layout stage runs at its pinned thread count (twelve for every release, since the routes repeat exactly only at a fixed count), and each sign-off run gets four threads.
+The grade's pins and outline are compared with release 1.0's power-grid database, which holds the same pins as release 1.1's final one, so the grade never waits for release 1.0's route.

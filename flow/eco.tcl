@@ -286,6 +286,20 @@ proc split_ends {net steps} {
   return [lsort -unique -integer $splits]
 }
 
+# Route the nets that have no wire, and count the router's violations
+proc route_touched {drc_report label} {
+  global route_end_iteration
+  file delete -force $drc_report
+  set start [clock seconds]
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1} message]
+  set violations 0
+  if {!$failed && [file exists $drc_report]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $drc_report]]]
+  }
+  puts "eco: $label took [expr {[clock seconds] - $start}] s, failed $failed, $violations violations"
+  return [list $failed $violations $message]
+}
+
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
 set added 0
@@ -416,11 +430,17 @@ if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0 &&
   # between a rerouted net and a frozen clock net, which sign-off found, so by
   # default the whole block is routed again from its global routes.
   set incremental [expr {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL)}]
+  set open_route [expr {!$incremental && $eco_route_mode eq "open"}]
   set route_failed 0
   set violations 0
   set router_changed {}
   set drc_report $build_dir/reports/6_eco_drc.rpt
-  if {$incremental} {
+  if {$open_route} {
+    # Route the touched nets on the routed block. The other nets keep their
+    # wires but are not frozen, so the router may move them and runs all its
+    # passes, and sign-off's routing check judges the result.
+    lassign [route_touched $drc_report "incremental route with free neighbours"] route_failed violations message
+  } elseif {$incremental} {
     # Freeze the other nets as fixed wires, so that the router can neither rip
     # them up nor move them. The route stage wrote a straight wire that crossed
     # a worker's edge as two pieces, one of them truncated on the edge. An
@@ -467,13 +487,7 @@ if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0 &&
     puts "eco: [llength $left] untouched nets left as they are, with steps that this script does not rewrite: $left"
 
     # Route the touched nets around the frozen ones
-    file delete -force $drc_report
-    set route_start [clock seconds]
-    set route_failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1} message]
-    if {!$route_failed && [file exists $drc_report]} {
-      set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $drc_report]]]
-    }
-    puts "eco: incremental route took [expr {[clock seconds] - $route_start}] s, failed $route_failed, $violations violations"
+    lassign [route_touched $drc_report "incremental route"] route_failed violations message
 
     # Give the frozen nets back their own wires
     set router_changed {}
@@ -492,7 +506,13 @@ if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0 &&
   # incremental route stopped, left violations or moved a frozen wire.
   # ECO_FULL_REROUTE=0 stops there instead, for a machine without the memory
   # for a second route in this session.
-  if {!$incremental || $route_failed || $violations > 0 || [llength $router_changed] > 0} {
+  if {!($incremental || $open_route) || $route_failed || $violations > 0 || [llength $router_changed] > 0} {
+    if {$open_route} {
+      if {$route_failed} {
+        puts "eco: incremental route stopped: $message"
+      }
+      puts "eco: FALLBACK incremental route left $violations violations, so the whole block is routed again"
+    }
     if {$incremental} {
       if {$route_failed} {
         puts "eco: incremental route stopped: $message"

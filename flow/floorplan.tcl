@@ -26,6 +26,11 @@ set site_width 0.054
 set row_height 0.270
 set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+
+# Take a fixed core where a grade must fit an earlier release's outline
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+}
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um" \
   $cell_area $sram_area $core_width $core_height]
 

@@ -29,6 +29,9 @@ set sram_master fakeram_256x64
 set sram_lef $platform_dir/lef/$sram_master.lef
 set sram_lib $lib_dir/$sram_master.lib
 
+# Clock period of the functional mode
+set clock_period_ps 1000
+
 # Synthesis
 set synth_vt LVT
 set clock_gate_cell ICGx1_ASAP7_75t_L
@@ -42,6 +45,7 @@ set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 # Floorplan
 set core_aspect 1.5
 set core_utilization 0.54
+set core_size {}
 set core_margin 2.16
 set sram_band_width 100.0
 set sram_channel 12.0
@@ -97,9 +101,18 @@ set clock_skew_limit_ps 80.0
 # Routing
 set routing_adjustment 0.25
 set route_end_iteration 30
+# The timing ECO routes the whole block again from its global routes (full),
+# or only the nets that it touched, with the others free (open)
+set eco_route_mode full
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Vt mix, the specification's share of SLVT cells
 set slvt_limit_pct 28.0
+
+# Speed grade, such as FLOW_GRADE=flow/grade_1g2.tcl, whose settings replace
+# the ones above
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $::env(FLOW_GRADE)
+}

@@ -48,7 +48,13 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
 puts [format "check_floorplan: starting utilization %.1f%%" $utilization]
-if {![near $utilization [expr {100.0 * $core_utilization}] 2.0]} {
+if {[llength $core_size] == 2} {
+  # A grade keeps an earlier release's core, whatever its netlist's area
+  lassign $core_size fixed_width fixed_height
+  if {![near $core_width $fixed_width 0.01] || ![near $core_height $fixed_height 0.01]} {
+    fail [format "core %.2f x %.2f um is not the fixed %.2f x %.2f um" $core_width $core_height $fixed_width $fixed_height]
+  }
+} elseif {![near $utilization [expr {100.0 * $core_utilization}] 2.0]} {
   fail [format "starting utilization %.1f%% is not %.0f%% +- 2 points" $utilization [expr {100.0 * $core_utilization}]]
 }
 
