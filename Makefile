@@ -146,8 +146,10 @@ $(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.hash
 	$(call check_log,$(LOGS)/6_grt.log)
 
 # Detailed routing takes up to 33 GB, so the stages that route take turns
-# under one lock when builds run side by side
-HEAVY = flock build/heavy.lock
+# under one lock when builds run side by side. Builds in other checkouts on
+# the same machine can share it through HEAVY_LOCK.
+HEAVY_LOCK ?= build/heavy.lock
+HEAVY = flock $(HEAVY_LOCK)
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.hash
 	$(HEAVY) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
