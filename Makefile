@@ -43,7 +43,7 @@ image: $(BUILD_DIR)/4_place.png
 
 # Stage inputs, by content
 PLATFORM_TCL := flow/platform.tcl flow/settings.tcl $(FLOW_GRADE)
-SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(FLOW_GRADE)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(PLATFORM_TCL) constraints/arbon_ekd_func.sdc
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(PLATFORM_TCL)
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/place_report.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(PLATFORM_TCL) constraints/arbon_ekd_func.sdc
@@ -346,7 +346,7 @@ GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) FLOW_GRADE=$(GRADE_SETTINGS) THREADS
 GRADE_SIGNOFF_FLAGS ?= $(if $(shell grep -s '^$(GRADE_NAME):' signoff/pending),,$(SIGNOFF_FLAGS))
 
 GRADE_STAGES := synth floorplan pdn place cts grt route eco final gds image check-floorplan
-.PHONY: grade-sources grade-views grade-signoff grade-signoff-scripts grade-rtl-proof grade-rtl-proof-fault grade-early \
+.PHONY: grade-sources grade-views grade-picture grade-signoff grade-signoff-scripts grade-rtl-proof grade-rtl-proof-fault grade-early \
   $(addprefix grade-,$(GRADE_STAGES))
 
 grade-sources: $(GRADE_SRC)/design.json
@@ -362,6 +362,9 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_SRC)/design.json
 
 grade-views: $(GRADE_SRC)/design.json
 	$(GRADE_MAKE) layout-views
+
+grade-picture: $(GRADE_SRC)/design.json
+	$(GRADE_MAKE) $(GRADE_DIR)/6_final.png
 
 grade-signoff-scripts: $(GRADE_SRC)/design.json
 	$(GRADE_MAKE) signoff-scripts

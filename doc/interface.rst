@@ -13,7 +13,7 @@ Every input is captured by a register, and every output comes straight from a re
 ============== ===== ===== ===========================================================
 Port           Dir   Width Function
 ============== ===== ===== ===========================================================
-clk            in    1     Clock, 1.0 GHz in functional mode, 100 MHz in scan shift
+clk            in    1     Clock, 1.0 GHz (1.2 GHz in release 2.0) in functional mode, 100 MHz in scan shift
 rst_n          in    1     Synchronous reset, active low
 cmd_valid      in    1     Command beat valid
 cmd_ready      out   1     Command beat accepted
@@ -188,6 +188,7 @@ Throughput and latency
 
 With ``out_ready`` held high, a limb takes at most 32,800 cycles from its first output beat to the first output beat of the next limb.
 This holds when all 256 R beats of each tile's b data arrive within 480 cycles of the cycle in which the block requests that tile's first burst.
+That is 480 ns in releases 1.0 and 1.1 and 400 ns in release 2.0, whose clock runs at 1.2 GHz, so the memory side must deliver 80 ns sooner for the 1.2 GHz grade to keep its rate.
 Slower delivery slows the stream and loses nothing.
 
 From the transfer of a tile's last b beat to its first ``out_valid`` the block takes at most 5 cycles, when the tile's mask is complete and no other tile is being read at that transfer.
@@ -214,19 +215,21 @@ Status
 
 ``status_error`` is set by every refused packet and cleared only by reset.
 
-From release 1.1 it is also set by every R beat that the block takes with ``axi_rresp`` 2 (SLVERR) or 3 (DECERR).
+From release 1.1 on it is also set by every R beat that the block takes with ``axi_rresp`` 2 (SLVERR) or 3 (DECERR).
 For a beat taken at edge k, ``status_error`` is set at the latest at edge k + 2, so it reads high at edge k + 3 and after, and it stays high until reset.
-Release 1.1 sets it at edge k + 1.
+Releases 1.1 and 2.0 set it at edge k + 1.
 Responses 0 (OKAY) and 1 (EXOKAY) never set it.
 A refusal and an error beat in the same cycle set it as either does alone.
 Reset takes priority: the flag is low from the first edge at which ``rst_n`` is sampled low, so an error beat taken at that edge or at the edge before it leaves the flag low.
-Bit 7 of ``out_tag``, refusals, ordering, throughput and latency are the same in both releases.
+Release 2.0, the 1.2 GHz grade, behaves as release 1.1 in every cycle.
+Bit 7 of ``out_tag``, refusals, ordering, throughput and latency in cycles are the same in all releases.
 
 ======= ===================================================================
 Release ``status_error`` is set by
 ======= ===================================================================
 1.0     Refused packets only. An error response shows only in bit 7 of ``out_tag``, on the beats of its tile.
 1.1     Refused packets, and R beats taken with SLVERR or DECERR
+2.0     As in release 1.1
 ======= ===================================================================
 
 Scan

@@ -568,8 +568,9 @@ Class              From, to              Endpoint Worst   Total      Cells Trave
 Clock-gate enable  Command decoder       14       -84.7   -856.1     10    135
                    (staging table)
 Clock-gate enable  Command decoder       10       -77.9   -533.7     10    141
-                   (slot seed and
-                   header gates)
+                   (8 slot seed gates,
+                   2 slot header
+                   gates)
 AXI input port     ``axi_rdata``,        90       -32.9   -858.0     6     32
                    ``axi_rresp``,
                    ``axi_arready`` to
@@ -591,7 +592,8 @@ Clock-gate enables.
 A clock gate is clocked about 138 ps ahead of the registers (187 ps against 325 ps at SS), because the registers behind it sit a gate and a buffer level further down the tree.
 The command decoder's staging and seed enables start at the input queue's read pointer, go through the 64-bit head select, the opcode compare, ``first_waits`` and ``advance``, and reach the gate's enable after 10 cells.
 Inside a packet the parser is never idle, so no header waits and ``advance`` equals ``head_valid``.
-The grade's RTL patch (``grade/rtl.patch``) writes the staging and seed enables, and the configuration header's latch, with ``head_valid``, which takes the head select and opcode decode off them and leaves a few gates from the queue count and the beat index.
+The grade's RTL patch (``grade/rtl.patch``) writes the staging and seed enables with ``head_valid``, which takes the head select and opcode decode off them and leaves a few gates from the queue count and the beat index.
+It also writes the configuration header's latch enable with ``head_valid``, since a configuration opcode never waits; that enable keeps its opcode compare and only loses ``first_waits``, and its gate was not failing (+17.0 ps).
 This is the one change that only the RTL can make; it adds no register and no cycle, and ``make grade-rtl-proof`` proves the patched decoder equal to release 1.1's.
 The two slot header gates (-21 ps) still take the opcode and the descriptor check, which are part of their function, and are left to synthesis and repair at 833 ps.
 

@@ -286,6 +286,64 @@ proc split_ends {net steps} {
   return [lsort -unique -integer $splits]
 }
 
+# Give each delay cell on a port input's path the delay that best balances
+# the path's setup at SS against its hold at FF. Hold repair chooses delay
+# cells while the clock tree and wires are still estimates, and on an AXI
+# input, whose window between the two checks is narrow, a second HB4xp67 can
+# leave setup short with hold to spare. Each candidate is timed in place, and
+# the cell keeps the one with the larger of the two margins' minimum. This
+# runs before the repair and again after hold repair, which can take setup
+# from these paths.
+proc worst_through {pin delay scene} {
+  set paths [find_timing_paths -through $pin -path_delay $delay -scenes $scene]
+  if {[llength $paths] == 0} {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc trim_port_hold_cells {} {
+  global hold_cells eco_pass_setup eco_pass_hold
+  set ports [all_inputs -no_clocks]
+  set paths [find_timing_paths -path_delay max -scenes ss -from $ports -slack_max $eco_pass_setup \
+    -group_path_count 10000 -endpoint_path_count 1]
+  set cells {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [string match HB* [get_property [get_property $cell liberty_cell] name]]} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+  }
+  set cells [lsort -unique $cells]
+  set candidates [lsort [get_lib_cells $hold_cells]]
+  set swapped 0
+  foreach name $cells {
+    set cell [get_cells $name]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set best ""
+    set best_margin -1e30
+    set original [get_property $cell liberty_cell]
+    foreach candidate $candidates {
+      replace_cell $cell $candidate
+      set setup [worst_through $output max ss]
+      set hold [worst_through $output min ff]
+      set margin [expr {min($setup - $eco_pass_setup, $hold - $eco_pass_hold)}]
+      if {$margin > $best_margin} {
+        set best $candidate
+        set best_margin $margin
+      }
+    }
+    replace_cell $cell $best
+    if {[get_name $best] ne [get_name $original]} {
+      incr swapped
+      puts [format "eco: %s from %s to %s, smaller margin %.1f ps" $name [get_name $original] [get_name $best] $best_margin]
+    }
+  }
+  puts "eco: [llength $cells] delay cells on port inputs short of setup, $swapped changed"
+}
+
 # Route the nets that have no wire, and count the router's violations
 proc route_touched {drc_report label} {
   global route_end_iteration
@@ -309,7 +367,9 @@ set route_mode none
 set rerouted 0
 set nets_changed 0
 array set touched {}
-if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0 &&
+set setup_floor [sta::time_ui_sta $eco_pass_setup]
+set hold_floor [sta::time_ui_sta $eco_pass_hold]
+if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_before >= $hold_floor &&
     $slew_before == 0 && $capacitance_before == 0} {
   # Pass the routed block through unchanged
   puts "eco: no timing or electrical violation, the routed database passes through"
@@ -337,11 +397,17 @@ if {$setup_before >= 0 && $hold_ff_before >= 0 && $hold_ss_before >= 0 &&
     error "eco: the database holds no global route"
   }
   global_route -start_incremental
+  if {$eco_trim_port_hold} {
+    trim_port_hold_cells
+  }
   if {$slew_before > 0 || $capacitance_before > 0} {
     repair_design
   }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_hold
+  if {$eco_trim_port_hold} {
+    trim_port_hold_cells
+  }
 
   # Lock the other cells so that legalization moves only new and resized ones
   set locked {}

@@ -14,3 +14,12 @@ set setup_margin 20.0
 # Route the timing ECO's nets on the routed block, with the other nets free
 # to move
 set eco_route_mode open
+
+# Pass the routed block through only with 10 ps of setup and 5 ps of hold,
+# since sign-off's extraction read the routed block's worst setup path 5 ps
+# worse than the flow's. Otherwise repair setup with 15 ps of margin, and set
+# the delay cells on the port inputs before and after the repair.
+set eco_pass_setup 10.0
+set eco_pass_hold 5.0
+set eco_setup_margin 15.0
+set eco_trim_port_hold 1

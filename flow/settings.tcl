@@ -101,6 +101,14 @@ set clock_skew_limit_ps 80.0
 # Routing
 set routing_adjustment 0.25
 set route_end_iteration 30
+# The timing ECO passes a routed block through when its setup and hold
+# slacks reach these floors (ps), and otherwise repairs setup with its own
+# margin
+set eco_pass_setup 0.0
+set eco_pass_hold 0.0
+set eco_setup_margin 0.0
+# and first sets the delay cells on port inputs short of setup (1)
+set eco_trim_port_hold 0
 # The timing ECO routes the whole block again from its global routes (full),
 # or only the nets that it touched, with the others free (open)
 set eco_route_mode full

@@ -212,6 +212,9 @@ for port in timing["port"]:
 
   # Clock at the top port, propagated so that the block pin sees its driver
   lassign [lindex $clock_limits 0] clock_name period hold_uncertainty setup_uncertainty
+
+  # A speed grade runs at its own period, shorter than the limit
+  set period [expr {min($period, $clock_period_ps)}]
   create_clock -name $clock_name -period $period [get_ports $clock_name]
   set_clock_uncertainty -setup $setup_uncertainty [get_clocks $clock_name]
   set_clock_uncertainty -hold $hold_uncertainty [get_clocks $clock_name]
