@@ -344,6 +344,68 @@ proc trim_port_hold_cells {} {
   puts "eco: [llength $cells] delay cells on port inputs short of setup, $swapped changed"
 }
 
+# Start each scan chain at a flop clocked near the mean arrival. In the
+# functional mode a chain's first flop takes scan_in as a port register, and
+# sign-off holds port registers within 5% of the period of the mean, 41.7 ps
+# at 833 ps. Where the first flop lies further off than the window, the
+# nearest later flop of the chain inside it moves to the front: it takes the
+# first flop's scan input, the first flop takes the link that it drove, and
+# the flop after it takes the link that fed it. Every link keeps its buffers.
+proc arrival_offset {arrival means name} {
+  set offset 0.0
+  dict for {corner time} [dict get $arrival [string map {\\ ""} $name]] {
+    set offset [expr {max($offset, abs($time - [dict get $means $corner]) * 1e12)}]
+  }
+  return $offset
+}
+
+proc move_chain_heads {} {
+  global eco_chain_head_window scan_chain_count
+  source scripts/scan_trace.tcl
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure clk] clock pins means
+  set arrival [dict create]
+  dict for {pin corners} $pins {
+    dict set arrival [sta::get_full_name $pin] $corners
+  }
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set trace [trace_scan_chain $block $chain 100000]
+    set flops [dict get $trace flops]
+    set head [lindex $flops 0]
+    set head_offset [arrival_offset $arrival $means "[$head getName]/CLK"]
+    if {$head_offset <= $eco_chain_head_window} {
+      continue
+    }
+    set index 0
+    for {set candidate 1} {$candidate < min(64, [llength $flops] - 1)} {incr candidate} {
+      if {[arrival_offset $arrival $means "[[lindex $flops $candidate] getName]/CLK"] <= $eco_chain_head_window} {
+        set index $candidate
+        break
+      }
+    }
+    if {$index == 0} {
+      error "eco: chain $chain starts at [$head getName], [format %.1f $head_offset] ps off the mean, and none of its next flops is inside the window"
+    }
+    set moved [lindex $flops $index]
+    set after [lindex $flops [expr {$index + 1}]]
+    set head_link [[$head findITerm SI] getNet]
+    set moved_link [[$moved findITerm SI] getNet]
+    set after_link [[$after findITerm SI] getNet]
+    foreach flop [list $head $moved $after] {
+      [$flop findITerm SI] disconnect
+    }
+    [$moved findITerm SI] connect $head_link
+    [$head findITerm SI] connect $after_link
+    [$after findITerm SI] connect $moved_link
+    set check [trace_scan_chain $block $chain 100000]
+    if {[llength [dict get $check flops]] != [llength $flops] || [dict get $check end] ne [dict get $trace end]} {
+      error "eco: chain $chain no longer reaches [dict get $trace end] through [llength $flops] flops"
+    }
+    puts [format "eco: chain %d starts at %s (%.1f ps off the mean) instead of %s (%.1f ps)" $chain [$moved getName] \
+      [arrival_offset $arrival $means "[$moved getName]/CLK"] [$head getName] $head_offset]
+  }
+}
+
 # Route the nets that have no wire, and count the router's violations
 proc route_touched {drc_report label} {
   global route_end_iteration
@@ -397,11 +459,14 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
     error "eco: the database holds no global route"
   }
   global_route -start_incremental
+  if {$eco_chain_head_window > 0} {
+    move_chain_heads
+  }
   if {$eco_trim_port_hold} {
     trim_port_hold_cells
   }
   if {$slew_before > 0 || $capacitance_before > 0} {
-    repair_design
+    repair_design {*}$eco_repair_design_args
   }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_hold

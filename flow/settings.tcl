@@ -109,6 +109,11 @@ set eco_pass_hold 0.0
 set eco_setup_margin 0.0
 # and first sets the delay cells on port inputs short of setup (1)
 set eco_trim_port_hold 0
+# Arguments of the timing ECO's slew and capacitance repair
+set eco_repair_design_args {}
+# Window (ps) around the mean clock arrival for the first flop of each scan
+# chain, or 0 to leave the chains as stitched
+set eco_chain_head_window 0.0
 # The timing ECO routes the whole block again from its global routes (full),
 # or only the nets that it touched, with the others free (open)
 set eco_route_mode full
