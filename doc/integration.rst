@@ -1,7 +1,7 @@
 Arbon-EKD integration notes
 ===========================
 
-Arbon-EKD is a flat hard macro, ``arbon_ekd``, in ASAP7 at 1.0 GHz.
+Arbon-EKD is a flat hard macro, ``arbon_ekd``, in ASAP7 at 1.0 GHz, with a 1.2 GHz grade (release 2.0).
 One instance sits ahead of each key-switch inner-product cluster, with its output stream abutting the inner-product unit on the east, its AXI read master toward the NoC router on the west, and its command stream on the north.
 This page tells you how to place, connect, clock and time the block in the top level.
 It describes release 1.0, the layout of commit 8997ffb signed off under the release bars in run 16 (``runs/16_release_signoff.rst``), and release 1.1, a functional ECO on that layout (run 17, ``runs/17_release_1_1_eco.rst``).
@@ -23,13 +23,29 @@ The LEF and SDC are therefore the same as release 1.0's.
 The Liberty models were written again from the new extraction, in which the rerouted wires change the coupling of their neighbours: about 60 port arcs move by up to 0.43 ps, the clock tree's minimum path by 0.012 ps, and the models' area becomes 15,480.5 um2.
 Use release 1.1's models with release 1.1's GDS.
 
-``make views`` builds release 1.1's views into ``build/arbon_ekd_eco/views``, and ``make views-1.0`` builds release 1.0's into ``build/arbon_ekd/views``.
+``make views-1.1`` builds release 1.1's views into ``build/arbon_ekd_eco/views``, and ``make views-1.0`` builds release 1.0's into ``build/arbon_ekd/views``.
 The figures in the sections below were read on release 1.0 and hold for release 1.1 within the changes that run 17 lists: setup at SS is +82.3 ps against +82.4 ps, clock insertion at SS is 341.9 ps in both, and clock skew at SS is 54.8 ps against 54.9 ps, because the clock tree's cells and wires are release 1.0's and only the coupling of a few clock wires changed.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of release 1.1: the same function, ports, die, core, pins and pin order, closed with ``clk`` at 833 ps.
+It drops into release 1.1's slot without moving anything, but it is a new layout, built from synthesis, so take every view from release 2.0 and none from release 1.1.
+
+- The LEF is identical to release 1.1's, byte for byte, because the outline, the pins and the whole-outline blockage are the same. Sign-off holds the grade's pins, pin order and outline to release 1.0's power-grid database, whose pins equal release 1.1's final ones (``make check-pins``).
+- The Liberty models are written at 833 ps from the grade's own extraction. Their arcs differ from release 1.1's: ``out_valid``'s clock-to-output at the smallest load is 402.3 ps at SS and 253.8 ps at FF, against 420.9 and 263.7 ps, and the models' area is 15,525.5 um2.
+- The SDC of the views has the 833 ps clock; the port budgets stay in picoseconds (output stream 350 ps, command 450 ps, AXI 550 ps), so the top's neighbours keep their delays.
+- Power in the workload rises with the clock, to {power} at 833 ps, with each SRAM taken as 3.0 mW; the static drop is {ir} per rail.
+- The memory side must deliver the 256 R beats of a released b bank within 400 ns instead of 480 ns for the block to keep its full rate.
+- The scan chains keep their lengths; chain 7 starts at another flop, so take the chain list from release 2.0's ``arbon_ekd_scan_chains.txt``.
+
+``make views`` builds release 2.0's views into ``build/arbon_ekd_1g2/views``, ``make views-1.1`` release 1.1's into ``build/arbon_ekd_eco/views`` and ``make views-1.0`` release 1.0's into ``build/arbon_ekd/views``.
+The sections below were written for releases 1.0 and 1.1; where a figure of release 2.0 differs, run 19 (``runs/19_grade_1g2.rst``) gives it.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the final database into ``build/arbon_ekd_eco/views`` (release 1.1), and ``make views-1.0`` into ``build/arbon_ekd/views`` (release 1.0).
+``make views`` builds the hand-off views from the final database into ``build/arbon_ekd_1g2/views`` (release 2.0), ``make views-1.1`` into ``build/arbon_ekd_eco/views`` (release 1.1), and ``make views-1.0`` into ``build/arbon_ekd/views`` (release 1.0).
 It runs ``flow/views.tcl`` in OpenROAD once for each corner, SS and then FF, and each run loads only its own corner's Liberty files, so that each timing model carries its own corner's delays.
 The SS run also writes the abstract, the netlist and the constraints and copies the GDS and SPEF.
 

@@ -406,6 +406,56 @@ proc move_chain_heads {} {
   }
 }
 
+# Split each net whose extracted wires leave a pin over its slew limit: the
+# loads farther from the driver than the median move behind a new buffer at
+# their centroid. The resizer judges slew on global-route estimates here, and
+# on the first grade layout it left a BUFx10 net of 48 loads over 40 um at
+# 329 ps against the 320 ps limit, as extracted.
+proc split_slow_nets {} {
+  global split_cell
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set index 0
+  dict for {name net} $nets {
+    set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]]
+    set driver_x [[$driver getBBox] xCenter]
+    set driver_y [[$driver getBBox] yCenter]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set distance [expr {abs([$box xCenter] - $driver_x) + abs([$box yCenter] - $driver_y)}]
+      lappend loads [list $distance [$box xCenter] [$box yCenter] $pin]
+    }
+    set loads [lsort -real -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $far {
+      lassign $load distance x y pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins $pin
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+    insert_buffer -buffer_cell $split_cell -net $net -load_pins $pins -location $location \
+      -buffer_name eco_split_buffer_$index -net_name eco_split_net_$index
+    puts "eco: $name split, [llength $far] of [llength $loads] loads behind eco_split_buffer_$index at $location um"
+    incr index
+  }
+  puts "eco: $index nets over the slew limit split"
+}
+
 # Route the nets that have no wire, and count the router's violations
 proc route_touched {drc_report label} {
   global route_end_iteration
@@ -465,8 +515,11 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
   if {$eco_trim_port_hold} {
     trim_port_hold_cells
   }
+  if {$eco_split_slow_nets} {
+    split_slow_nets
+  }
   if {$slew_before > 0 || $capacitance_before > 0} {
-    repair_design {*}$eco_repair_design_args
+    repair_design
   }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_hold

@@ -24,10 +24,10 @@ set eco_pass_hold 5.0
 set eco_setup_margin 15.0
 set eco_trim_port_hold 1
 
-# Repair slew 20% inside the limit in the ECO. On the first grade layout a
-# BUFx10 with 48 loads over 40 um read 319 ps in the flow's extraction and
-# 329 ps at FF in sign-off's, against the 320 ps limit.
-set eco_repair_design_args {-slew_margin 20 -cap_margin 10}
+# Split the nets that the extracted wires leave over the slew limit. On the
+# first grade layout a BUFx10 net of 48 loads over 40 um read 329 ps at FF
+# against the 320 ps limit, and the resizer's repair left it.
+set eco_split_slow_nets 1
 
 # Start each scan chain within 25 ps of the mean clock arrival. On the first
 # grade layout one chain began at a gated sampler flop 43.3 ps after the mean

@@ -109,8 +109,9 @@ set eco_pass_hold 0.0
 set eco_setup_margin 0.0
 # and first sets the delay cells on port inputs short of setup (1)
 set eco_trim_port_hold 0
-# Arguments of the timing ECO's slew and capacitance repair
-set eco_repair_design_args {}
+# and splits the nets over their slew limit behind a buffer of this cell (1)
+set eco_split_slow_nets 0
+set split_cell BUFx4_ASAP7_75t_L
 # Window (ps) around the mean clock arrival for the first flop of each scan
 # chain, or 0 to leave the chains as stitched
 set eco_chain_head_window 0.0
