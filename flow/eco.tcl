@@ -344,13 +344,14 @@ proc trim_port_hold_cells {} {
   puts "eco: [llength $cells] delay cells on port inputs short of setup, $swapped changed"
 }
 
-# Start each scan chain at a flop clocked near the mean arrival. In the
-# functional mode a chain's first flop takes scan_in as a port register, and
-# sign-off holds port registers within 5% of the period of the mean, 41.7 ps
-# at 833 ps. Where the first flop lies further off than the window, the
-# nearest later flop of the chain inside it moves to the front: it takes the
-# first flop's scan input, the first flop takes the link that it drove, and
-# the flop after it takes the link that fed it. Every link keeps its buffers.
+# Start and end each scan chain at a flop clocked near the mean arrival. In
+# the functional mode a chain's first flop takes scan_in and its last drives
+# scan_out, so both are port registers, and sign-off holds port registers
+# within 5% of the period of the mean, 41.7 ps at 833 ps. Where an end flop
+# lies further off than the window, the nearest flop of the chain inside it
+# takes its place. Each link of the chain keeps its buffers, and only the
+# pins at the links' ends move: a flop's SI, or the input of the buffer that
+# drives scan_out.
 proc arrival_offset {arrival means name} {
   set offset 0.0
   dict for {corner time} [dict get $arrival [string map {\\ ""} $name]] {
@@ -359,7 +360,41 @@ proc arrival_offset {arrival means name} {
   return $offset
 }
 
-proc move_chain_heads {} {
+proc chain_sinks {block chain flops} {
+  global scan_out_port
+  set sinks {}
+  foreach flop $flops {
+    lappend sinks [$flop findITerm SI]
+  }
+  set port_net [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]
+  set driver NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![buffer_like $driver]} {
+    error "eco: $scan_out_port\[$chain\] is not driven by a buffer"
+  }
+  lappend sinks [single_pin $driver input]
+  return $sinks
+}
+
+# Give each sink in the list the net of the sink at the same place in from
+proc move_links {sinks from} {
+  set nets {}
+  foreach sink $from {
+    lappend nets [$sink getNet]
+  }
+  foreach sink $sinks {
+    $sink disconnect
+  }
+  foreach sink $sinks net $nets {
+    $sink connect $net
+  }
+}
+
+proc move_chain_ends {} {
   global eco_chain_head_window scan_chain_count
   source scripts/scan_trace.tcl
   set block [ord::get_db_block]
@@ -369,40 +404,47 @@ proc move_chain_heads {} {
     dict set arrival [sta::get_full_name $pin] $corners
   }
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set trace [trace_scan_chain $block $chain 100000]
-    set flops [dict get $trace flops]
-    set head [lindex $flops 0]
-    set head_offset [arrival_offset $arrival $means "[$head getName]/CLK"]
-    if {$head_offset <= $eco_chain_head_window} {
-      continue
-    }
-    set index 0
-    for {set candidate 1} {$candidate < min(64, [llength $flops] - 1)} {incr candidate} {
-      if {[arrival_offset $arrival $means "[[lindex $flops $candidate] getName]/CLK"] <= $eco_chain_head_window} {
-        set index $candidate
-        break
+    foreach end {first last} {
+      set trace [trace_scan_chain $block $chain 100000]
+      set flops [dict get $trace flops]
+      set count [llength $flops]
+      set sinks [chain_sinks $block $chain $flops]
+      set end_index [expr {$end eq "first" ? 0 : $count - 1}]
+      set end_flop [lindex $flops $end_index]
+      set end_offset [arrival_offset $arrival $means "[$end_flop getName]/CLK"]
+      if {$end_offset <= $eco_chain_head_window} {
+        continue
       }
+      set index -1
+      for {set step 1} {$step < min(64, $count - 1)} {incr step} {
+        set candidate [expr {$end eq "first" ? $step : $count - 1 - $step}]
+        if {[arrival_offset $arrival $means "[[lindex $flops $candidate] getName]/CLK"] <= $eco_chain_head_window} {
+          set index $candidate
+          break
+        }
+      }
+      if {$index < 0} {
+        error "eco: chain $chain's $end flop [$end_flop getName] is [format %.1f $end_offset] ps off the mean, and no flop near it is inside the window"
+      }
+
+      # Sink k ends the link that flop k - 1 drives, and sink count the one to scan_out
+      set moved [lindex $flops $index]
+      if {$end eq "first"} {
+        move_links [lmap k [list $index 0 [expr {$index + 1}]] {lindex $sinks $k}] \
+          [lmap k [list 0 [expr {$index + 1}] $index] {lindex $sinks $k}]
+      } else {
+        move_links [lmap k [list [expr {$index + 1}] $index $count] {lindex $sinks $k}] \
+          [lmap k [list $index $count [expr {$index + 1}]] {lindex $sinks $k}]
+      }
+      set check [trace_scan_chain $block $chain 100000]
+      set check_flops [dict get $check flops]
+      if {[llength $check_flops] != $count || [dict get $check end] ne [dict get $trace end] ||
+          [lindex $check_flops $end_index] ne $moved} {
+        error "eco: chain $chain no longer reaches [dict get $trace end] through $count flops with [$moved getName] $end"
+      }
+      puts [format "eco: chain %d's %s flop is %s (%.1f ps off the mean) instead of %s (%.1f ps)" $chain $end \
+        [$moved getName] [arrival_offset $arrival $means "[$moved getName]/CLK"] [$end_flop getName] $end_offset]
     }
-    if {$index == 0} {
-      error "eco: chain $chain starts at [$head getName], [format %.1f $head_offset] ps off the mean, and none of its next flops is inside the window"
-    }
-    set moved [lindex $flops $index]
-    set after [lindex $flops [expr {$index + 1}]]
-    set head_link [[$head findITerm SI] getNet]
-    set moved_link [[$moved findITerm SI] getNet]
-    set after_link [[$after findITerm SI] getNet]
-    foreach flop [list $head $moved $after] {
-      [$flop findITerm SI] disconnect
-    }
-    [$moved findITerm SI] connect $head_link
-    [$head findITerm SI] connect $after_link
-    [$after findITerm SI] connect $moved_link
-    set check [trace_scan_chain $block $chain 100000]
-    if {[llength [dict get $check flops]] != [llength $flops] || [dict get $check end] ne [dict get $trace end]} {
-      error "eco: chain $chain no longer reaches [dict get $trace end] through [llength $flops] flops"
-    }
-    puts [format "eco: chain %d starts at %s (%.1f ps off the mean) instead of %s (%.1f ps)" $chain [$moved getName] \
-      [arrival_offset $arrival $means "[$moved getName]/CLK"] [$head getName] $head_offset]
   }
 }
 
@@ -510,7 +552,7 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
   }
   global_route -start_incremental
   if {$eco_chain_head_window > 0} {
-    move_chain_heads
+    move_chain_ends
   }
   if {$eco_trim_port_hold} {
     trim_port_hold_cells

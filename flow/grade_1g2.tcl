@@ -29,7 +29,8 @@ set eco_trim_port_hold 1
 # against the 320 ps limit, and the resizer's repair left it.
 set eco_split_slow_nets 1
 
-# Start each scan chain within 25 ps of the mean clock arrival. On the first
-# grade layout one chain began at a gated sampler flop 43.3 ps after the mean
-# at SS, over the 41.7 ps that sign-off allows a port register at 833 ps.
+# Start and end each scan chain within 25 ps of the mean clock arrival. On
+# the first grade layout chain 6 ended at a gated sampler flop 43.3 ps after
+# the mean at SS, over the 41.7 ps that sign-off allows a port register at
+# 833 ps.
 set eco_chain_head_window 25.0

@@ -112,8 +112,8 @@ set eco_trim_port_hold 0
 # and splits the nets over their slew limit behind a buffer of this cell (1)
 set eco_split_slow_nets 0
 set split_cell BUFx4_ASAP7_75t_L
-# Window (ps) around the mean clock arrival for the first flop of each scan
-# chain, or 0 to leave the chains as stitched
+# Window (ps) around the mean clock arrival for the first and last flop of
+# each scan chain, or 0 to leave the chains as stitched
 set eco_chain_head_window 0.0
 # The timing ECO routes the whole block again from its global routes (full),
 # or only the nets that it touched, with the others free (open)
