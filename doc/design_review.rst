@@ -136,7 +136,7 @@ The rows below are the faults found in that plan, each with the fix that the gra
      - A post-route repair of 124 or 162 nets still had M2 shorts at router iterations 21 and 22, which cleared only in the near-violation pass of iteration 23. Release 1.1's ECO route ends at iteration 22, so a grade that starts 85 ps short would stop there.
      - serious
      - Setup and hold are closed before detailed routing, so the post-route ECO stays small. The grade's database is not frozen, so its ECO routes the touched nets with the other nets free and runs the router's later passes, and sign-off's routing check judges the result. A whole-block reroute is only a fallback, named in the log.
-     - The grade's ECO stage log and sign-off routing on its layout (run 19)
+     - The grade's ECO stage log (four ECO runs, each routed incrementally to 0 violations, no fallback) and sign-off routing on its layout (run 19)
    * - DR-20
      - If the grade misses 1.2 GHz and lists it as pending, ``--release`` fails it, and one set of flags for every configuration makes the whole ``make signoff`` exit 1, so releases 1.0 and 1.1 lose their release run too.
      - serious
@@ -151,12 +151,12 @@ The rows below are the faults found in that plan, each with the fix that the gra
      - At 833 ps every port slack loses 167 ps: ``axi_arready`` -32.9 ps, AXI read data -26.2 ps and ``scan_in`` in the functional mode -11.5 ps. These were missing from the grade's path classes.
      - minor
      - The classification has classes for AXI inputs and for the scan input, with their causes. The skew toward port registers stays bounded by sign-off's clocks check.
-     - The plan's table of failing paths, and the grade's timing (run 19)
+     - The plan's table of failing paths, and sign-off's slack and clocks on the grade (+16.2 ps setup, port skew 18.7 ps, run 19)
    * - DR-23
      - Sign-off adds ``macro_mw`` to the Liberty power, which at 833 ps is about 2.57 mW, so release 1.1's 0.36 gives 2.93 mW and 3.0 would give 5.6 mW.
      - minor
      - The adder is derived from the Liberty power at 833 ps, 0.45 mW, so that each SRAM counts at least 3.0 mW.
-     - The grade's sign-off power (run 19)
+     - The grade's sign-off power: 24.09 mW for the eight SRAMs, 3.01 mW each (run 19)
 
 The grade's RTL patch, an architecture change, was then given with the changed plan and the specification to one reviewer who had no part in it.
 The reviewer worked the three rewritten enables through every register value, X states included, ran the decoder proof and five edited copies of the patch through it (each one failed), and ran release 1.1's and the grade's decoders side by side in a four-state Icarus simulation with resets at the minimum length, refused and waiting packets, unknown opcodes and ``scan_en`` pulses, 16 runs of 400,000 cycles with no mismatch.
@@ -176,7 +176,7 @@ The two rows below are faults in the documents, now fixed.
      - The plan said that the patch takes the head select and opcode decode off the configuration header's latch enable too. That enable still compares the head's opcode, since a configuration opcode is part of its function; only ``first_waits`` leaves it. Its gate was not failing (+17.0 ps at 833 ps), and the ten failing gates of that class are the eight slot seed gates and the two slot header gates.
      - minor
      - The plan says what the patch does to each enable and names the gates of each class.
-     - The grade's timing at the configuration header gate's enable (run 19)
+     - The grade's final layout at 833 ps: the configuration header gate is not among the eight endpoints under +30 ps (run 19)
    * - DR-25
      - The interface description gave ``clk`` as 1.0 GHz and covered releases 1.0 and 1.1 only. At 1.2 GHz the delivery condition of 480 cycles is 400 ns instead of 480 ns, so the memory side must deliver 80 ns sooner, which a reader of the documents would not see. The bench counts cycles and cannot show it.
      - minor

@@ -35,7 +35,7 @@ It drops into release 1.1's slot without moving anything, but it is a new layout
 - The LEF is identical to release 1.1's, byte for byte, because the outline, the pins and the whole-outline blockage are the same. Sign-off holds the grade's pins, pin order and outline to release 1.0's power-grid database, whose pins equal release 1.1's final ones (``make check-pins``).
 - The Liberty models are written at 833 ps from the grade's own extraction. Their arcs differ from release 1.1's: ``out_valid``'s clock-to-output at the smallest load is 402.3 ps at SS and 253.8 ps at FF, against 420.9 and 263.7 ps, and the models' area is 15,525.5 um2.
 - The SDC of the views has the 833 ps clock; the port budgets stay in picoseconds (output stream 350 ps, command 450 ps, AXI 550 ps), so the top's neighbours keep their delays.
-- Power in the workload rises with the clock, to {power} at 833 ps, with each SRAM taken as 3.0 mW; the static drop is {ir} per rail.
+- Power in the workload rises with the clock, to 61.3 mW at 833 ps, with each SRAM taken as 3.0 mW; the static drop is 1.98% per rail.
 - The memory side must deliver the 256 R beats of a released b bank within 400 ns instead of 480 ns for the block to keep its full rate.
 - The scan chains keep their lengths; chain 7 starts at another flop, so take the chain list from release 2.0's ``arbon_ekd_scan_chains.txt``.
 

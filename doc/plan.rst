@@ -623,6 +623,8 @@ Settings of the first attempt
 - Repair may use SLVT cells; the grade plans an SLVT share under 15% against the limit of 28%.
 - The timing ECO after routing repairs what extraction shows and routes only the nets it touched, with the other nets free to move, on the routed database. A whole-block reroute is a fallback, which the log names.
 
+The build added three steps to the grade's ECO, each from a report of run 19 (``runs/19_grade_1g2.rst``): the delay cells on port inputs short of setup are set to the HB cell that best balances their setup and hold, before and after hold repair; a net that the extracted wires leave over its slew limit has its farther loads moved behind a buffer; and a scan chain whose first or last flop, a port register in the functional mode, lies more than 25 ps from the mean clock arrival gets the nearest flop inside that window at that end.
+
 Release run schedule
 ~~~~~~~~~~~~~~~~~~~~
 

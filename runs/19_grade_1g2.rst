@@ -75,8 +75,11 @@ ECO run      Changes                        Route                           Resu
 2            The balance also after hold    176 nets, 0 violations after    Setup +16.4 ps, hold +1.2 ps in the flow
              repair (3 cells set to         790 s
              HB2xp67)
-3            Slew repaired 20% inside the   {eco3_route}                    {eco3_result}
-             limit, chain heads moved
+3            Slew repaired 20% inside the   272 nets, 0 violations after    Setup +18.6 ps, hold +4.1 ps in the flow;
+             limit, chain heads moved       916 s                           sign-off failed electrical and clocks again
+                                                                            and was stopped
+4            The slow net split behind a    261 nets, 0 violations after    SIGNOFF PASS, 29 checks; setup +16.2 ps at
+             buffer, both chain ends moved  932 s                           SS, hold +7.8 ps at FF
 ============ ============================== =============================== =============================================
 
 The routes ran the router's later passes on the whole block, with 204 violations after the first iteration and none from the fifth on:
@@ -110,4 +113,102 @@ Release 1.1 passed the same check with 50 ps allowed at 1,000 ps.
 The ECO stage now moves, in each chain whose first flop is more than 25 ps from the mean, the nearest later flop inside 25 ps to the front, keeping every link's buffers, and checks that the chain still reaches its ``scan_out`` through the same number of flops.
 In chain 7 that was the 33rd flop, 8.5 ps from the mean in the flow's timing.
 
-{final}
+Sign-off of ECO run 3
+~~~~~~~~~~~~~~~~~~~~~
+
+ECO run 3 gave the resizer's repair a 20% slew margin and moved the first flop of chain 7, and sign-off failed both items again on the same pins.
+The resizer in the ECO judges slew on global-route estimates, on which net3664 stays under the limit, so the margin did not reach it, although both extractions read it at 329 ps.
+The port register over the limit was not a chain's first flop but chain 6's last, which drives ``scan_out[6]``.
+ECO run 4 therefore splits each net that the extracted wires leave over its slew limit (``net3664``: 24 of its 48 loads behind a BUFx4 at their centroid) and checks both ends of every chain:
+
+::
+
+   eco: chain 6's last flop is g_lane\[0\].u_sampler.g_entry\[11\].entry\[5\]$_DFF_P_ (9.7 ps off the mean) instead of g_lane\[0\].u_sampler.g_entry\[8\].entry\[3\]$_DFF_P_ (43.4 ps)
+   eco: chain 7's first flop is g_lane\[0\].u_sampler.g_entry\[12\].entry\[6\]$_DFF_P_ (8.5 ps off the mean) instead of g_lane\[0\].u_sampler.g_entry\[9\].entry\[5\]$_DFF_P_ (37.7 ps)
+   eco: net3664 split, 24 of 48 loads behind eco_split_buffer_0 at 75.107 79.627 um
+   eco: 110 cells added, 29 resized or moved, 0 removed
+   eco: incremental route with free neighbours took 932 s, failed 0, 0 violations
+
+Each ECO run started from the same routed database and took the lock for about 20 minutes.
+Between runs, settings that only the ECO stage reads were added to the grade's settings file, which every stage hashes, so the earlier stages' stamps were written again without rerunning them; a build from an empty folder runs them all with the final settings.
+
+Sign-off of ECO run 4
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/arbon_ekd_1g2.toml -j 10 --record`` on the layout of ECO run 4 (commit 713926f) gave:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS arbon_ekd_1g2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The whole excerpt is ``runs/release_2_0_signoff_excerpt.txt``.
+Setup at SS is +16.2 ps (func), hold at FF +7.8 ps (func and shift), port skew 18.7 ps, and each SRAM counts 3.01 mW (24.09 mW for the eight).
+``frozen`` compares the pins, pin order and outline with release 1.0's power-grid database, which ``scripts/compare_pins.tcl`` found equal to release 1.1's final one (430 pin shapes, die and core).
+The mutant draw left survivors 23 and 29 (93.3% and 100%), the two that ``make formal`` and ``make eco-formal`` prove equivalent.
+
+The project's scripts on the same layout (``make grade-signoff-scripts``):
+
+======================== =========================================================== ========
+Script                   Result                                                      Verdict
+======================== =========================================================== ========
+``check_clock.tcl``      insertion 364.3 ps, skew 75.9 ps, clock-pin slew 58.2 ps at  FAIL
+                         SS; 283.0, 60.1 and 53.2 ps at TT; 240.2, 51.9, 53.3 at FF
+``check_vt.tcl``         SLVT on 5.2% of 60,273 cells                                PASS
+``check_floorplan.tcl``  release 1.1's core, SRAMs, pin edges, chains               PASS
+``report_paths.tcl``     stall +225.9 ps and credit +440.1 ps setup at SS, +88.5     PASS
+                         and +33.7 ps hold at FF
+``check_views.tcl``      port slacks of the views within 64.7 ps (SS) and 44.2 ps    PASS
+                         (FF) of the flat block's
+``scan_shift_sim.tcl``   eight chains of 1,570 or 1,571 flops, 0 mismatches            PASS
+``reset_sim.tcl``        no control output unknown after reset (Icarus, four-state)  PASS
+======================== =========================================================== ========
+
+The clock insertion delay misses the specification's 350 ps cap by 14.3 ps.
+The latest sink is a flop of lane 0's sampler FIFO entry 14, 347.0 ps from the clock pin before derating, against 299.6 ps in release 1.1.
+Its clock gate drives 15.5 fF to the root buffer of its subtree (2.7 fF in release 1.1), which leaves 89.5 ps of slew at the gate's output and adds 47 ps down to the flop.
+The tree stage moves leaf buffers to their sinks but leaves a gated subtree's root buffer where the tree builder put it, and here the builder put it away from its gate.
+The fix belongs in the tree stage (each gated subtree's root beside its gate), and the miss stands in ``signoff/pending`` until a build with it.
+
+Release 1.1 against release 2.0
+-------------------------------
+
+================================= ===================== =====================
+Figure                            Release 1.1 (run 18)  Release 2.0 (run 19)
+================================= ===================== =====================
+Clock period                      1,000 ps              833 ps
+Setup at SS                       +82.3 ps              +16.2 ps
+Hold at FF                        +9.0 ps               +7.8 ps
+Clock insertion at SS             341.9 ps              364.3 ps (over the cap)
+Clock skew at SS                  54.8 ps               75.9 ps
+Power in the workload             51.1 mW               61.3 mW
+SRAM power, each                  2.52 mW               3.01 mW
+Static IR drop                    1.58%                 1.98%
+SLVT share                        5.2%                  5.2%
+Placed cells                      60,099                60,273
+Utilization with taps and SRAMs   61.8%                 62.0%
+Wire length                       575,646 um            578,218 um
+Limb time                         32,768 cycles         32,768 cycles
+Tile latency                      4 cycles              4 cycles
+================================= ===================== =====================
+
+The classes of the plan, on release 2.0's final layout at 833 ps with its sign-off SPEF, all pass; only eight endpoints lie under +30 ps: one sampler-to-writer and one expander-to-sampler path (+16.2 and +21.7 ps), ``axi_arready`` into the address queue (+21.6 ps), the two slot header gates of the command decoder (+24.1 and +26.8 ps), and three AXI inputs.
+The configuration header's gate is not among them.
+
+Checks around the release
+-------------------------
+
+- Release digests: in a clone of commit 91c8518, which has the grade's settings and the period variable, ``make check-digests`` rebuilt release 1.0 from an empty build folder at twelve threads to the committed digests (DEF 3fece490...709ec, netlist 17c9fa9a...2f2211). Its release 1.1 ECO stage was then killed by the kernel for memory (make's error 137) while another route and a sign-off ran, so release 1.1's digests were not rebuilt in this run. A second clone, of 7e2f60f, was still routing release 1.0 when this record was written.
+- The digest check fails on a netlist with one changed line, and the pin comparison fails on release 1.0's floorplan database, which has no supply pins (18 shapes differ); both were run by hand with the commands of ``make check-digests-fault`` and ``make check-pins-fault``.
+- ``make grade-rtl-proof`` passes, and ``make grade-rtl-proof-fault`` fails as it must (72 unproven points on a staging enable without ``head_valid``).
+- The grade's bench (``signoff run --only lock,design,bench,coverage,mutants`` at 0.833 ns) passed on the patched RTL, and gate-level simulation passed on its synthesized and final netlists in the sign-off.
+- ``.ci/run`` with an empty home folder in a fresh clone of 713926f passed in 845 s, with the grade's early sign-off on its synthesized netlist, while other builds shared the machine.
+
+What was not run
+----------------
+
+The release run of all three releases from an empty build folder was not run, so the grade's sign-off under the release bars and the release run's time are still open.

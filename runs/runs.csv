@@ -15,3 +15,10 @@ closure attempt with the trunk stage and the incremental ECO,349ea9b (ECO at 6a4
 release 1.0 (closure sign-off under the release bars),8997ffb,GDS and whole sign-off --release (SIGNOFF PASS; layout identical to run 12),82.4 (+82.4 sign-off),0,+9.0 (sign-off),0,0,9979,60097,16_release_signoff.rst
 release 1.1 ECO on release 1.0's database (development build) and its sign-off with --record,dafc2a1 to cd8730d,ECO (2 cells added; 5 nets rerouted; 0 router violations; window check 0 new markers) and whole sign-off --record (SIGNOFF PASS),82.3 (+82.3 sign-off),0,+9.0 (sign-off),,0,9979,60099,17_release_1_1_eco.rst
 release 1.1 and release 1.0 from an empty build folder (one make signoff --release),cd8730d,GDS of both releases and whole sign-off --release of both (SIGNOFF PASS; 1.0 DEF and netlist digests equal to release 1.0's; every project script passed),82.3 (release 1.1; 82.4 release 1.0),0,+9.0 (sign-off),0,0,9979,60099,18_release_1_1_signoff.rst
+1.2 GHz grade: release 1.1's final database timed at 833 ps (plan),0eb882c (database of run 18),STA at SS with sign-off's SPEF (121 failing endpoints),-84.7,-2346.1,,,,,60099,19_grade_1g2.rst
+1.2 GHz grade: first build from synthesis at 833 ps,0eb882c,global route,-1.7,-1.7,-0.4,0,,,60163,19_grade_1g2.rst
+1.2 GHz grade: detailed route,0eb882c,detailed route (sign-off slack on 6_route.odb: -3.5 ps setup),+1.5,0,+0.6,,0,,60163,19_grade_1g2.rst
+1.2 GHz grade: ECO run 1 (port delay cells balanced before repair only),0eb882c with the balance step (committed in 02439c8),ECO (81 cells; 175 nets routed incrementally; 0 violations),-1.4,-1.4,+1.2,,0,,60244,19_grade_1g2.rst
+1.2 GHz grade: ECO run 2 and sign-off --record,02439c8,GDS and whole sign-off (SIGNOFF FAIL: electrical 9 slew pins and clocks port skew),+16.4 (sign-off),0,+1.2 (sign-off),,0,10020,60244,19_grade_1g2.rst
+1.2 GHz grade: ECO run 3 (chain heads; slew margin),7e2f60f,GDS and sign-off stopped after electrical and clocks failed again,+18.6 (flow),0,+4.1 (flow),,0,,60279,19_grade_1g2.rst
+1.2 GHz grade: ECO run 4 (slow net split; both chain ends) and sign-off --record,713926f,GDS and whole sign-off (SIGNOFF PASS; project clock check FAIL: insertion 364.3 ps at SS),+16.2 (sign-off),0,+7.8 (sign-off),,0,10022,60273,19_grade_1g2.rst
