@@ -172,7 +172,17 @@ The clock insertion delay misses the specification's 350 ps cap by 14.3 ps.
 The latest sink is a flop of lane 0's sampler FIFO entry 14, 347.0 ps from the clock pin before derating, against 299.6 ps in release 1.1.
 Its clock gate drives 15.5 fF to the root buffer of its subtree (2.7 fF in release 1.1), which leaves 89.5 ps of slew at the gate's output and adds 47 ps down to the flop.
 The tree stage moves leaf buffers to their sinks but leaves a gated subtree's root buffer where the tree builder put it, and here the builder put it away from its gate.
-The fix belongs in the tree stage (each gated subtree's root beside its gate), and the miss stands in ``signoff/pending`` until a build with it.
+The 96 sinks that arrive later than 325 ps before derating are the 32 flops each of lane 0's sampler FIFO entries 14, 8 and 9.
+Their gates and subtree roots lie on opposite sides of the 20 um between two columns of the sampler:
+
+::
+
+   entry 14 icg at 123.876 29.43 -> clkbuf_0_g_lane\[0\].u_sampler.g_entry\[14\].entry_clk at 144.018 29.16
+   entry 8 icg at 144.018 25.38 -> clkbuf_0_g_lane\[0\].u_sampler.g_entry\[8\].entry_clk at 123.282 25.38
+   entry 9 icg at 144.018 25.92 -> clkbuf_0_g_lane\[0\].u_sampler.g_entry\[9\].entry_clk at 123.282 26.19
+
+In release 1.1 each of these gates lies within 1.1 um of its root.
+The fix belongs in the tree stage (each gated subtree's root beside its gate, or the gate beside its root), and the miss stands in ``signoff/pending`` until a build with it.
 
 Release 1.1 against release 2.0
 -------------------------------

@@ -64,7 +64,7 @@ Closed:
 
 Open:
 - Release 2.0's clock insertion delay is 364.3 ps at SS, 14.3 ps over the specification's 350 ps cap (`scripts/check_clock.tcl`; skew 75.9 ps passes), so release 2.0 is not signed off and `signoff/pending` lists it. The latest sinks sit behind the clock gate of lane 0's sampler FIFO entry 14, which drives a long wire to its subtree's root buffer (15.5 fF against 2.7 fF in release 1.1) and adds 47 ps; the tree stage moves leaf buffers to their sinks but not a gated subtree's root to its gate (run 19). That fix, in a new build of the grade, is the next work.
-- The release run of all three releases from an empty build folder (`make signoff SIGNOFF_FLAGS=--release`, with the grade under the release bars) has not been run, so release 2.0 is signed off on its development build only and the release run's time is not measured yet. The plan's schedule (routes and ECO stages one at a time under a lock, the rest side by side) puts it at about four hours; that is an estimate.
+- The release run of all three releases from an empty build folder (`make signoff SIGNOFF_FLAGS=--release`, with the grade under the release bars) has not been run, so the grade's sign-off ran on its development build only and the release run's time is not measured. The plan's schedule (routes and ECO stages one at a time under a lock, the rest side by side) estimates it at about three and a half hours.
 - Release 1.0's timing ECO, as frozen with release 1.0, routes the whole block again when it repairs anything; release 2.0's ECO uses the incremental route with free neighbours.
 - Sign-off's frozen check does not count fill cells, so release 1.1's 25 removed fill cells are named in its record and not under `except`.
 - Clock insertion delay at SS is 8 ps inside the 350 ps cap in releases 1.0 and 1.1; run 13 (`runs/13_clock_insertion.rst`) explains why the tree has little room.
