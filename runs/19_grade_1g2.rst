@@ -147,6 +147,7 @@ Sign-off of ECO run 4
    SIGNOFF PASS arbon_ekd_1g2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The whole excerpt is ``runs/release_2_0_signoff_excerpt.txt``.
+A second run on the same build with ``--release`` (into ``build/signoff/arbon_ekd_1g2.release``) gave ``SIGNOFF PASS arbon_ekd_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with record 16 of 16 against the figures just recorded.
 Setup at SS is +16.2 ps (func), hold at FF +7.8 ps (func and shift), port skew 18.7 ps, and each SRAM counts 3.01 mW (24.09 mW for the eight).
 ``frozen`` compares the pins, pin order and outline with release 1.0's power-grid database, which ``scripts/compare_pins.tcl`` found equal to release 1.1's final one (430 pin shapes, die and core).
 The mutant draw left survivors 23 and 29 (93.3% and 100%), the two that ``make formal`` and ``make eco-formal`` prove equivalent.

@@ -10,7 +10,7 @@ It is a flat hard macro, `arbon_ekd`, in ASAP7, with eight `fakeram_256x64` SRAM
 
 | Release | What it is | Built by | Signed off |
 |---|---|---|---|
-| 2.0 | The 1.2 GHz grade of release 1.1: the same function, die, core, pins and pin order, built from synthesis at 833 ps (`flow/grade_1g2.tcl`, `grade/`) | `make grade-gds` in `build/arbon_ekd_1g2` | **Not signed off.** SIGNOFF PASS of `signoff/arbon_ekd_1g2.toml` (29 checks) on the development build (run 19), but the project's clock check fails: insertion delay 364.3 ps at SS against the 350 ps cap. No release run yet |
+| 2.0 | The 1.2 GHz grade of release 1.1: the same function, die, core, pins and pin order, built from synthesis at 833 ps (`flow/grade_1g2.tcl`, `grade/`) | `make grade-gds` in `build/arbon_ekd_1g2` | **Not signed off.** SIGNOFF PASS of `signoff/arbon_ekd_1g2.toml` under the release bars (30 checks) on the development build (run 19), but the project's clock check fails: insertion delay 364.3 ps at SS against the 350 ps cap. No release run yet |
 | 1.1 | Release 1.0 with one functional ECO: `status_error` also rises on an R beat with SLVERR or DECERR (`eco/`) | `make eco-layout eco-gds` in `build/arbon_ekd_eco`, from release 1.0's final database | SIGNOFF PASS under the release bars (run 18, commit cd8730d) |
 | 1.0 | The first release at 1.0 GHz | `make gds` in `build/arbon_ekd` | SIGNOFF PASS under the release bars (runs 16 and 18) |
 
@@ -58,7 +58,7 @@ Closed:
 - Release 1.0 and release 1.1 signed off together under the release bars by one `make signoff` from an empty build folder at cd8730d (run 18), with every project script passing on both layouts.
 - Release 2.0's plan: release 1.1 timed at 833 ps (121 failing endpoints, -84.7 ps, -2,346 ps) with every failing endpoint classified, and the cause and fix of each class (`doc/plan.rst`, section 1.2 GHz grade).
 - Release 2.0's build: one build from synthesis at 833 ps in release 1.1's outline, with setup and hold closed before detailed routing and a post-route ECO that routes its nets on the routed database with the other nets free, with no whole-block reroute (run 19).
-- Release 2.0's sign-off configuration (`signoff/arbon_ekd_1g2.toml`) with its period goal, its SRAM power and its `[frozen]` table of pins, pin order and outline, recorded with `--record`, and SIGNOFF PASS on the development build: setup +16.2 ps at SS and hold +7.8 ps at FF at 833 ps, the stall path and credit loop at one cycle, the Vt share, floorplan, view check, scan shift and reset simulations all passing (run 19).
+- Release 2.0's sign-off configuration (`signoff/arbon_ekd_1g2.toml`) with its period goal, its SRAM power and its `[frozen]` table of pins, pin order and outline, recorded with `--record`, and SIGNOFF PASS under the release bars (`--release`, 30 checks, record 16 of 16) on the development build: setup +16.2 ps at SS and hold +7.8 ps at FF at 833 ps, the stall path and credit loop at one cycle, the Vt share, floorplan, view check, scan shift and reset simulations all passing (run 19).
 - The digest comparison of releases 1.0 and 1.1 in `make signoff`, seen to fail on a netlist with one changed line, and the pin comparison behind the grade's `[frozen]` start, seen to fail on the floorplan database, which has no supply pins yet (the commands of `make check-digests-fault` and `make check-pins-fault`, run by hand on the development build, run 19).
 - CI runs the grade's early sign-off on its synthesized netlist.
 
