@@ -37,7 +37,7 @@ It drops into release 1.1's slot without moving anything, but it is a new layout
 - The SDC of the views has the 833 ps clock; the port budgets stay in picoseconds (output stream 350 ps, command 450 ps, AXI 550 ps), so the top's neighbours keep their delays.
 - Power in the workload rises with the clock, to 61.3 mW at 833 ps, with each SRAM taken as 3.0 mW; the static drop is 1.98% per rail.
 - The memory side must deliver the 256 R beats of a released b bank within 400 ns instead of 480 ns for the block to keep its full rate.
-- The scan chains keep their lengths; chain 7 starts at another flop, so take the chain list from release 2.0's ``arbon_ekd_scan_chains.txt``.
+- The scan chains keep their lengths (1,570 or 1,571 flops), but their order is the grade's own, since it was placed anew, and its ECO moved chain 6's last and chain 7's first flop; take the chain list from release 2.0's ``arbon_ekd_scan_chains.txt``.
 
 ``make views`` builds release 2.0's views into ``build/arbon_ekd_1g2/views``, ``make views-1.1`` release 1.1's into ``build/arbon_ekd_eco/views`` and ``make views-1.0`` release 1.0's into ``build/arbon_ekd/views``.
 The sections below were written for releases 1.0 and 1.1; where a figure of release 2.0 differs, run 19 (``runs/19_grade_1g2.rst``) gives it.

@@ -2,7 +2,7 @@ Release 2.0: the 1.2 GHz grade, first build and closure
 =======================================================
 
 Release 2.0 is release 1.1's function closed at 833 ps in release 1.1's die, core and pins.
-This record covers the timing of release 1.1 at 833 ps that set the plan, the grade's one build from synthesis, the three runs of its ECO stage on the routed database, and the sign-offs that judged them.
+This record covers the timing of release 1.1 at 833 ps that set the plan, the grade's one build from synthesis, the four runs of its ECO stage on the routed database, and the sign-offs that judged them.
 The plan's classes, causes and fixes are in the implementation plan (section 1.2 GHz grade).
 
 Release 1.1 at 833 ps
@@ -29,7 +29,8 @@ The build
 
 ``make grade-place grade-grt grade-route`` ran from synthesis to detailed routing in ``build/arbon_ekd_1g2`` at twelve threads.
 Synthesis at 833 ps gave 55,258 cells, one more than release 1.1's synthesis at 1,000 ps, and 8,074.6 um2 of cells, so the fixed core starts at 53.9%.
-The floorplan stage placed the SRAMs where release 1.1 has them and wrote the same pins: the pin shapes, die and core of its database equal release 1.0's power-grid database, and ``scripts/compare_pins.tcl`` finds release 1.0's power-grid database equal to release 1.1's final one.
+The floorplan stage placed the SRAMs where release 1.1 has them and wrote the same pins as release 1.0's floorplan stage (the same pin shapes, die and core).
+``scripts/compare_pins.tcl`` finds release 1.0's power-grid database equal to release 1.1's final one, and sign-off's frozen check holds the grade's final pins, pin order and outline to that database.
 
 ============== ============ ============ ============ ============ ================
 Stage          Setup WNS    Setup TNS    Hold WNS     Cells        Utilization
@@ -42,7 +43,7 @@ Global route   -1.7         -1.7         -0.4         60,163       62.0%
 Detailed route +1.5         0            +0.6         60,163       62.0%
 ============== ============ ============ ============ ============ ================
 
-After the clock tree the command decoder's gate enables were no longer among the worst paths: the configuration and staging gates kept at least +22.5 ps at global route, and the worst paths were the AXI read-data inputs, for setup and for hold.
+After the clock tree the command decoder's gate enables were no longer among the worst paths: none of them was among the five worst endpoints at global route, the fifth of which had +22.5 ps, and the worst paths were the AXI read-data inputs, for setup and for hold.
 Global routing had no overflow, and the router ended with no violation:
 
 ::
@@ -50,7 +51,7 @@ Global routing had no overflow, and the router ended with no violation:
    [INFO DRT-0199]   Number of violations = 0.
    Total wire length = 578003 um.
 
-Setup and hold were both within 2 ps of zero at global route, and the only endpoints under +20 ps of setup were two AXI read-data inputs and one sampler register, so detailed routing started.
+Setup and hold were both within 2 ps of zero at global route, and the only endpoints under +20 ps of setup were two AXI read-data inputs, so detailed routing started.
 
 The AXI read-data window
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,14 +105,13 @@ Sign-off of ECO run 2
    FAIL  clocks       9 of 10 items passed, 779 s
            fail port_skew/func/SS/clk: 0.043315 ns (at most 0.04165), g_lane[0].u_sampler.g_entry[8].entry[3]$_DFF_P_/CLK at 0.3359, mean 0.2926; 1 of 396 port registers over
 
-The slew misses are the 48 loads of one BUFx10 spread over 40 um, which the flow's extraction read at 319 ps.
-The flow's ECO repaired slew to the limit itself; it now repairs to 20% inside it, as the global-route stage does.
+The slew misses are the 48 loads of one BUFx10 (``net3664``) spread over 40 um.
+The ECO had repaired slew to the limit itself, so ECO run 3 gave that repair a 20% margin, as the global-route stage has.
 
-The port-skew miss is scan chain 7.
-In the functional mode the chain's first flop takes ``scan_in[7]`` and counts as a port register, and this one, a gated sampler FIFO flop, was clocked 43.3 ps after the mean at SS.
+The port-skew miss was first read as a chain's first flop.
+In the functional mode a chain's first flop takes ``scan_in`` and its last drives ``scan_out``, so both count as port registers, and this one, a gated sampler FIFO flop, was clocked 43.3 ps after the mean at SS.
 Release 1.1 passed the same check with 50 ps allowed at 1,000 ps.
-The ECO stage now moves, in each chain whose first flop is more than 25 ps from the mean, the nearest later flop inside 25 ps to the front, keeping every link's buffers, and checks that the chain still reaches its ``scan_out`` through the same number of flops.
-In chain 7 that was the 33rd flop, 8.5 ps from the mean in the flow's timing.
+ECO run 3 moved, in each chain whose first flop was more than 25 ps from the mean, the nearest later flop inside 25 ps to the front (in chain 7 the 33rd flop, 8.5 ps from the mean in the flow's timing), keeping every link's buffers and checking that the chain still reached its ``scan_out`` through the same number of flops.
 
 Sign-off of ECO run 3
 ~~~~~~~~~~~~~~~~~~~~~
