@@ -48,7 +48,7 @@ The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `ru
 | Power in the workload | each SRAM at 2.5 mW (3.0 mW at 1.2 GHz) | 61.3 mW, 24.1 mW in the SRAMs | 51.1 mW | 51.1 mW | sign-off power |
 
 The SRAM's Liberty view is typical-only, so the power, IR drop and SRAM path timing rest on an abstract model and are estimates.
-The mutant draws hold two candidates for survivors (23 and 29), both proven equivalent by `make formal` and `make eco-formal`; sign-off replaces one when its own proof settles it in time, so a run shows one or two.
+The mutant draws hold two candidates for survivors (23 and 29), both proven equivalent by `make formal` and `make eco-formal`; sign-off replaces one when its own proof settles it in time, so a run shows one or two. They sit in the expander and the writer, which the grade's patch leaves as they are; the proofs were not run again on the grade's copy.
 
 ## What is closed and what is open
 
