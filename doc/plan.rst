@@ -636,4 +636,4 @@ The grade's pins and outline are compared with release 1.0's power-grid database
 
 The locked stages set the length.
 From run 18 and run 19 at twelve threads they take about 32 minutes (release 1.0's route), 33 (its ECO, which routes the whole block again), 20 (release 1.1's ECO), 30 (the grade's route) and 20 (the grade's ECO), 135 minutes in all, and the first of them can start about 25 minutes in, when release 1.0 reaches global routing.
-The last sign-off and its scripts take about 40 minutes more, so the run is estimated at about three and a half hours, inside a session when it starts at the session's beginning.
+The last sign-off and its scripts take about 40 minutes more, so the run is estimated at about three and a half hours.
