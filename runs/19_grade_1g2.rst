@@ -183,6 +183,7 @@ Their gates and subtree roots lie on opposite sides of the 20 um between two col
    entry 9 icg at 144.018 25.92 -> clkbuf_0_g_lane\[0\].u_sampler.g_entry\[9\].entry_clk at 123.282 26.19
 
 In release 1.1 each of these gates lies within 1.1 um of its root.
+The separation is already in the clock-tree database (``5_cts.odb``): after placement the three gates sat at x 116 to 120 um, y 48 um, and each entry's 32 flops are split between the two channels either side of mask bank 0's second SRAM (x 116 to 124 um and 133 to 151 um), so the tree stage put a subtree root in one channel and the gate in the other.
 The fix belongs in the tree stage (each gated subtree's root beside its gate, or the gate beside its root), and the miss stands in ``signoff/pending`` until a build with it.
 
 Release 1.1 against release 2.0
