@@ -111,6 +111,45 @@ puts [format "cts: moved %d leaf buffers to their sinks, farthest by %.1f um" $m
 
 # Legalize the tree buffers
 detailed_placement
+
+# Move each gated subtree's root buffer beside its clock gate, on the side
+# of its loads, and legalize again. The tree builder moves the gates, and
+# legalizing can leave a gate and its root on either side of an SRAM, so
+# that the gate drives 20 um of wire at a slow slew.
+if {$clock_gate_root_offset_limit ne ""} {
+  set moved_roots 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set roots {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend roots [$iterm getInst]
+      }
+    }
+    if {[llength $roots] != 1 || [[[lindex $roots 0] getMaster] getName] ni $tree_cells} {
+      continue
+    }
+    set root [lindex $roots 0]
+    set gate_box [$gate getBBox]
+    set root_box [$root getBBox]
+    set offset [ord::dbu_to_microns [expr {abs([$root_box xMin] - [$gate_box xMin]) + abs([$root_box yMin] - [$gate_box yMin])}]]
+    if {$offset <= $clock_gate_root_offset_limit} {
+      continue
+    }
+    if {[$root_box xMin] > [$gate_box xMin]} {
+      set x [$gate_box xMax]
+    } else {
+      set x [expr {[$gate_box xMin] - [$root_box getDX]}]
+    }
+    $root setOrient [$gate getOrient]
+    $root setLocation $x [$gate_box yMin]
+    incr moved_roots
+  }
+  puts "cts: moved $moved_roots gated subtree roots beside their gates"
+  detailed_placement
+}
 estimate_parasitics -placement
 report_clock_skew -setup -scenes ss -digits 1
 

@@ -11,6 +11,12 @@ set core_size {195.21 130.14}
 # path lost 17 ps from the clock tree to global routing.
 set setup_margin 20.0
 
+# Keep each gated subtree's root buffer within 2 um of its clock gate. On the
+# first grade layout the gates of three sampler FIFO entries sat 20 um from
+# their roots, across mask bank 0's second SRAM, and their 96 flops were the
+# only sinks later than 325 ps before derating (347.0 ps, 364.3 ps derated).
+set clock_gate_root_offset_limit 2.0
+
 # Route the timing ECO's nets on the routed block, with the other nets free
 # to move
 set eco_route_mode open

@@ -95,6 +95,9 @@ set sram_clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_leaf_offset_limit 20.0
+# A gated subtree's root buffer farther than this from its gate (um) is moved
+# beside it; empty leaves the roots where the tree builder put them
+set clock_gate_root_offset_limit {}
 set clock_insertion_limit_ps 350.0
 set clock_skew_limit_ps 80.0
 
