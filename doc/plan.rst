@@ -552,7 +552,8 @@ The SRAM's Liberty power in the workload was 2.15 to 2.17 mW at 1,000 ps (run 18
 The core stays at release 1.1's 195.21 x 130.14 um (25,404.6 um2).
 Synthesis at 833 ps gives about the same netlist as at 1,000 ps, 8,074.6 um2 of cells against 8,073.5 um2, so the starting utilization stays at 53.9%.
 Release 1.1 ended at 61.8% after the clock tree, hold cells and repair; the grade is expected to end between 62% and 65%, since timing repair at the shorter period resizes and buffers more.
-The clock insertion delay does not depend on the period, so the grade has the same 8 ps of margin under its 350 ps cap as release 1.1, and its tree is built with the same settings.
+The clock insertion delay does not depend on the period, so the grade was planned with the same 8 ps of margin under its 350 ps cap as release 1.1 and the same tree settings.
+The first build missed the cap by 14.3 ps, for a reason of placement rather than period, and the tree stage gained one step for the grade (see Clock tree below).
 
 Failing paths of release 1.1 at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -624,6 +625,19 @@ Settings of the first attempt
 - The timing ECO after routing repairs what extraction shows and routes only the nets it touched, with the other nets free to move, on the routed database. A whole-block reroute is a fallback, which the log names.
 
 The build added three steps to the grade's ECO, each from a report of run 19 (``runs/19_grade_1g2.rst``): the delay cells on port inputs short of setup are set to the HB cell that best balances their setup and hold, before and after hold repair; a net that the extracted wires leave over its slew limit has its farther loads moved behind a buffer; and a scan chain whose first or last flop, a port register in the functional mode, lies more than 25 ps from the mean clock arrival gets the nearest flop inside that window at that end.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder moves each clock gate and puts the root buffer of the gate's subtree among the subtree's loads.
+On the first build, legalization then left the gates of lane 0's sampler FIFO entries 14, 8 and 9 on one side of mask bank 0's second SRAM and their roots on the other, 20 um apart.
+Each gate drove 15.5 fF at 89.5 ps of slew, and the 96 flops behind them were the only sinks later than 325 ps before derating (347.0 ps, or 364.3 ps with the 5% late derate, run 19).
+Every other sink arrived by 325 ps, which is 341.3 ps derated.
+
+The grade sets ``clock_gate_root_offset_limit`` to 2 um.
+After the tree buffers are legalized, the tree stage moves each subtree root that lies farther than that from its gate to the gate's side that faces the root's loads, and legalizes again.
+On the grade's placement this moved 34 roots, and at the end of the tree stage no root lies more than 3.5 um from its gate, centre to centre (entry 14's lay 20.4 um away without the step).
+The default leaves the setting empty, so releases 1.0 and 1.1 are built as before.
 
 Release run schedule
 ~~~~~~~~~~~~~~~~~~~~
