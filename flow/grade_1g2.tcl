@@ -17,6 +17,13 @@ set setup_margin 20.0
 # only sinks later than 325 ps before derating (347.0 ps, 364.3 ps derated).
 set clock_gate_root_offset_limit 2.0
 
+# Move a leaf buffer to the middle of its sinks when it lies more than 15 um
+# from it. In the release run five leaf buffers of the writer's load gates
+# lay 19.6 to 22 um from that middle, under the flow's 20 um, and 20 to 21 um
+# outside their flops' box, and the latest gave its flops 95 ps of clock slew
+# at SS and 356.0 ps of insertion.
+set clock_leaf_offset_limit 15.0
+
 # Route the timing ECO's nets on the routed block, with the other nets free
 # to move
 set eco_route_mode open
