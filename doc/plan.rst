@@ -639,6 +639,11 @@ After the tree buffers are legalized, the tree stage moves each subtree root tha
 On the grade's placement this moved 34 roots, and at the end of the tree stage no root lies more than 3.5 um from its gate, centre to centre (entry 14's lay 20.4 um away without the step).
 The default leaves the setting empty, so releases 1.0 and 1.1 are built as before.
 
+The release run's build with this step (run 20) brought those entries to 340.2 ps or less, and showed a second cause behind them.
+The leaf buffers of the writer's load gates lay 19.6 to 22 um from the middle of their loads, just inside the flow's 20 um leaf limit, and 20 um outside their flops' box, so port 4's nine flops saw 95.3 ps of clock slew and 356.0 ps of insertion at SS.
+The grade therefore moves every leaf buffer more than 15 um from the middle of its loads (``clock_leaf_offset_limit``), which at the tree stage leaves no leaf more than 12.1 um outside its flops' box.
+Run 13 found that moving leaves of 5 to 15 um spreads the nets above them and costs insertion delay, so the limit stays above that range.
+
 Release run schedule
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -651,3 +656,6 @@ The grade's pins and outline are compared with release 1.0's power-grid database
 The locked stages set the length.
 From run 18 and run 19 at twelve threads they take about 32 minutes (release 1.0's route), 33 (its ECO, which routes the whole block again), 20 (release 1.1's ECO), 30 (the grade's route) and 20 (the grade's ECO), 135 minutes in all, and the first of them can start about 25 minutes in, when release 1.0 reaches global routing.
 The last sign-off and its scripts take about 40 minutes more, so the run is estimated at about three and a half hours.
+
+On the machine of run 20, which routed about 1.7 times slower, the locked stages took 55 minutes (release 1.0's route), 51 (the grade's route), 51 (release 1.0's ECO) and 72 (the grade's ECO, with its fallback reroute), and each sign-off with its scripts took about an hour beside them.
+Release 1.1's ECO, the last locked stage, was ended there by the machine's memory limit (31.8 GB resident) while the grade's sign-off ran beside it, so the lock alone did not keep the run inside the machine's memory.

@@ -22,3 +22,6 @@ release 1.1 and release 1.0 from an empty build folder (one make signoff --relea
 1.2 GHz grade: ECO run 2 and sign-off --record,02439c8,GDS and whole sign-off (SIGNOFF FAIL: electrical 9 slew pins and clocks port skew),+16.4 (sign-off),0,+1.2 (sign-off),,0,10020,60244,19_grade_1g2.rst
 1.2 GHz grade: ECO run 3 (chain heads; slew margin),7e2f60f,GDS and sign-off stopped after electrical and clocks failed again,+18.6 (flow),0,+4.1 (flow),,0,,60279,19_grade_1g2.rst
 1.2 GHz grade: ECO run 4 (slow net split; both chain ends) and sign-off --record,713926f,GDS and whole sign-off (SIGNOFF PASS; project clock check FAIL: insertion 364.3 ps at SS),+16.2 (sign-off),0,+7.8 (sign-off),,0,10022,60273,19_grade_1g2.rst
+"release run of 1.0, 1.1 and 2.0: release 1.0 from an empty build folder",070838b,GDS and whole sign-off --release (SIGNOFF PASS; DEF and netlist digests equal to run 18's),+82.4 (sign-off),0,+9.0 (sign-off),0,0,9979,60097,20_release_run.rst
+"release run of 1.0, 1.1 and 2.0: the 1.2 GHz grade (gated subtree roots beside their gates)",070838b,GDS and whole sign-off --release (SIGNOFF FAIL: slack hold -4.4 ps and clocks slew 93.2 ps; project clock check FAIL: insertion 356.0 ps at SS; ECO fell back to a whole-block reroute on DRT-1231),+21.6 (sign-off),0,-4.4 (sign-off),0,0,10027,60310,20_release_run.rst
+1.2 GHz grade: tree stage with the 15 um leaf limit,29d4e57,clock tree (no leaf buffer over 12.1 um outside its loads' box),-2.5,-5.5,+4.5,,,,,20_release_run.rst

@@ -2,7 +2,7 @@
 
 Arbon-EKD is the evaluation-key decompression and tiling block of a CKKS accelerator, one instance ahead of each key-switch inner-product cluster.
 It reads the b half of a key digit over an AXI4 read master, regenerates the mask half from a 256-bit seed with two SHAKE128 expanders and rejection samplers, and delivers (b, mask) coefficient pairs in the inner-product unit's transposed 32x32 tile order, two pairs a cycle.
-It is a flat hard macro, `arbon_ekd`, in ASAP7, with eight `fakeram_256x64` SRAMs as two ping-pong tile buffers, released at 1.0 GHz (releases 1.0 and 1.1), with a 1.2 GHz grade (release 2.0) built and closed in timing but not yet signed off.
+It is a flat hard macro, `arbon_ekd`, in ASAP7, with eight `fakeram_256x64` SRAMs as two ping-pong tile buffers, released at 1.0 GHz (releases 1.0 and 1.1), with a 1.2 GHz grade (release 2.0) built but not yet signed off.
 
 ![Release 2.0, the 1.2 GHz grade, cells coloured by unit](runs/release_2_0.png)
 
@@ -10,9 +10,9 @@ It is a flat hard macro, `arbon_ekd`, in ASAP7, with eight `fakeram_256x64` SRAM
 
 | Release | What it is | Built by | Signed off |
 |---|---|---|---|
-| 2.0 | The 1.2 GHz grade of release 1.1: the same function, die, core, pins and pin order, built from synthesis at 833 ps (`flow/grade_1g2.tcl`, `grade/`) | `make grade-gds` in `build/arbon_ekd_1g2` | **Not signed off.** SIGNOFF PASS of `signoff/arbon_ekd_1g2.toml` under the release bars (30 checks) on the development build (run 19), but the project's clock check fails: insertion delay 364.3 ps at SS against the 350 ps cap. No release run yet |
+| 2.0 | The 1.2 GHz grade of release 1.1: the same function, die, core, pins and pin order, built from synthesis at 833 ps (`flow/grade_1g2.tcl`, `grade/`) | `make grade-gds` in `build/arbon_ekd_1g2` | **Not signed off.** In the release run (run 20, commit 070838b) sign-off failed on hold (-4.4 ps at FF, one port input) and on clock-pin slew (93.2 ps at TT at nine flops), and the project's clock check on insertion delay (356.0 ps at SS against 350 ps). The development build of run 19 passed sign-off but missed the insertion cap (364.3 ps) |
 | 1.1 | Release 1.0 with one functional ECO: `status_error` also rises on an R beat with SLVERR or DECERR (`eco/`) | `make eco-layout eco-gds` in `build/arbon_ekd_eco`, from release 1.0's final database | SIGNOFF PASS under the release bars (run 18, commit cd8730d) |
-| 1.0 | The first release at 1.0 GHz | `make gds` in `build/arbon_ekd` | SIGNOFF PASS under the release bars (runs 16 and 18) |
+| 1.0 | The first release at 1.0 GHz | `make gds` in `build/arbon_ekd` | SIGNOFF PASS under the release bars (runs 16, 18 and 20) |
 
 Release 2.0 is a drop-in replacement for release 1.1 at the top level: its LEF is identical to release 1.1's, and sign-off holds its pins, pin order and outline to release 1.0's power-grid database, whose pins equal release 1.1's final ones.
 Its timing models, SDC, power and scan chain list are its own (`doc/integration.rst`, section Release 2.0).
@@ -24,7 +24,7 @@ In a clone of commit 91c8518, which has the grade's settings, make rebuilt relea
 
 ## Targets and results
 
-Release 2.0's figures come from `signoff run signoff/arbon_ekd_1g2.toml --record` and the project's scripts on the grade's layout at commit 713926f (run 19, `runs/19_grade_1g2.rst`, `runs/signoff.csv`); releases 1.1 and 1.0's from run 18 at commit cd8730d.
+Release 2.0's figures come from the release run at commit 070838b (run 20, `runs/20_release_run.rst`): `signoff run signoff/arbon_ekd_1g2.toml --release` and the project's scripts on the grade's layout. Its sign-off configuration was recorded with `--record` on run 19's development build (`runs/signoff.csv`). Releases 1.1 and 1.0's figures come from run 18 at commit cd8730d, and release 1.0's layout of run 20 has the same digests.
 The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `runs/release_2_0_paths_ff.txt` (stall path and credit loop), `runs/release_2_0_clock_latency.txt` (clock latency and skew at each corner and mode) and `runs/release_2_0_signoff_excerpt.txt` (the verdict); those of release 1.1 are `runs/paths_ss.txt`, `runs/paths_ff.txt`, `runs/clock_latency.txt` and `runs/signoff_excerpt.txt`.
 
 | Target | Specification | Release 2.0 | Release 1.1 | Release 1.0 | Check |
@@ -32,16 +32,16 @@ The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `ru
 | Clock | 1.0 GHz; 1.2 GHz for the grade | 833 ps | 1,000 ps | 1,000 ps | sign-off sdc and goals |
 | Limb time | at most 32,800 cycles | 32,768 | 32,768 | 32,768 | sign-off bench, `test=workload` |
 | Tile latency | at most 5 cycles | 4 | 4 | 4 | sign-off bench, `test=latency` |
-| Setup at SS, 5% OCV, 30 ps | no negative slack | +16.2 ps | +82.3 ps | +82.4 ps | sign-off slack |
-| Hold at FF, 8 ps, func and shift | no negative slack | +7.8 ps | +9.0 ps | +9.0 ps | sign-off slack |
-| Clock insertion delay at SS | at most 350 ps | **364.3 ps (missed)** | 341.9 ps | 341.9 ps | `scripts/check_clock.tcl` |
-| Clock skew at SS | at most 80 ps | 75.9 ps | 54.8 ps | 54.9 ps | `scripts/check_clock.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 53.2 ps | 49.3 ps | 49.3 ps | sign-off clocks |
+| Setup at SS, 5% OCV, 30 ps | no negative slack | +21.6 ps | +82.3 ps | +82.4 ps | sign-off slack |
+| Hold at FF, 8 ps, func and shift | no negative slack | **-4.4 ps (missed, `scan_in[7]`)** | +9.0 ps | +9.0 ps | sign-off slack |
+| Clock insertion delay at SS | at most 350 ps | **356.0 ps (missed)** | 341.9 ps | 341.9 ps | `scripts/check_clock.tcl` |
+| Clock skew at SS | at most 80 ps | 67.2 ps | 54.8 ps | 54.9 ps | `scripts/check_clock.tcl` |
+| Clock-pin slew at TT | at most 60 ps | **93.2 ps (missed, nine flops)** | 49.3 ps | 49.3 ps | sign-off clocks |
 | Stall path and credit loop | one cycle, no exception | +225.9 and +440.1 ps setup at SS, +88.5 and +33.7 ps hold at FF | +414.5 and +602.0 ps setup, +82.9 and +32.9 ps hold | the same | `scripts/report_paths.tcl` |
-| Static IR drop | at most 3% per rail | 1.98% | 1.58% | 1.58% | sign-off ir |
+| Static IR drop | at most 3% per rail | 1.97% | 1.58% | 1.58% | sign-off ir |
 | SLVT share | at most 28% of cells | 5.2% | 5.2% | 5.2% | `scripts/check_vt.tcl` |
 | Outline | 1.5:1 at 54% starting utilization; die 26,400 to 27,200 um2 | release 1.1's: 195.21 x 130.14 um core, 53.9% at the start; die 26,829 um2 | the same | the same | `scripts/check_floorplan.tcl`, sign-off goals and frozen |
-| Placed cells | about 50,000 (the specification's estimate; the plan's measured size is 60,097) | 60,273 | 60,099 | 60,097 | sign-off placement |
+| Placed cells | about 50,000 (the specification's estimate; the plan's measured size is 60,097) | 60,310 | 60,099 | 60,097 | sign-off placement |
 | Slew, capacitance, fanout | Liberty limits | no violation | no violation | no violation | sign-off electrical |
 | DRC and LVS | no class of error beyond a stock block's | none beyond the stock rules, LVS pass | the same | the same | sign-off drc, lvs |
 | Coverage and mutants | 90%, and 85% and 70% caught | 100% lines and branches, 93.3% and 100% (survivors 23 and 29) | 100%, 96.7% and 100% | 100%, 96.7% and 100% | sign-off coverage, mutants |
@@ -56,15 +56,19 @@ Closed:
 - The port specification and plan (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model (`model/`), the RTL at two expanders and the self-checking testbench of twelve runs, which is locked for the grade.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis through scan insertion, clock tree, routing, a post-route timing ECO, fill and GDS, with the hand-off views (`make views`).
 - Release 1.0 and release 1.1 signed off together under the release bars by one `make signoff` from an empty build folder at cd8730d (run 18), with every project script passing on both layouts.
+- Release 1.0 signed off again in the release run of all three releases at 070838b (run 20), from an empty build folder: SIGNOFF PASS under the release bars (29 checks, record 16 of 16), every project script passing, and its final DEF and netlist equal to the committed digests.
 - Release 2.0's plan: release 1.1 timed at 833 ps (121 failing endpoints, -84.7 ps, -2,346 ps) with every failing endpoint classified, and the cause and fix of each class (`doc/plan.rst`, section 1.2 GHz grade).
-- Release 2.0's build: one build from synthesis at 833 ps in release 1.1's outline, with setup and hold closed before detailed routing and a post-route ECO that routes its nets on the routed database with the other nets free, with no whole-block reroute (run 19).
-- Release 2.0's sign-off configuration (`signoff/arbon_ekd_1g2.toml`) with its period goal, its SRAM power and its `[frozen]` table of pins, pin order and outline, recorded with `--record`, and SIGNOFF PASS under the release bars (`--release`, 30 checks, record 16 of 16) on the development build: setup +16.2 ps at SS and hold +7.8 ps at FF at 833 ps, the stall path and credit loop at one cycle, the Vt share, floorplan, view check, scan shift and reset simulations all passing (run 19).
+- Release 2.0's builds: two builds from synthesis at 833 ps in release 1.1's outline, with setup and hold closed before detailed routing (run 19, and run 20 with each gated subtree's root buffer kept beside its clock gate, which took lane 0's sampler entries from 364.3 to 340.2 ps).
+- Release 2.0's sign-off configuration (`signoff/arbon_ekd_1g2.toml`) with its period goal, its SRAM power and its `[frozen]` table of pins, pin order and outline, recorded with `--record`, and SIGNOFF PASS under the release bars (`--release`, 30 checks, record 16 of 16) on run 19's development build.
 - The digest comparison of releases 1.0 and 1.1 in `make signoff`, seen to fail on a netlist with one changed line, and the pin comparison behind the grade's `[frozen]` start, seen to fail on the floorplan database, which has no supply pins yet (the commands of `make check-digests-fault` and `make check-pins-fault`, run by hand on the development build, run 19).
 - CI runs the grade's early sign-off on its synthesized netlist.
 
 Open:
-- Release 2.0's clock insertion delay is 364.3 ps at SS, 14.3 ps over the specification's 350 ps cap (`scripts/check_clock.tcl`; skew 75.9 ps passes), so release 2.0 is not signed off and `signoff/pending` lists it. The latest sinks sit behind the clock gate of lane 0's sampler FIFO entry 14, which drives a long wire to its subtree's root buffer (15.5 fF against 2.7 fF in release 1.1) and adds 47 ps; the tree stage moves leaf buffers to their sinks but not a gated subtree's root to its gate (run 19). That fix, in a new build of the grade, is the next work.
-- The release run of all three releases from an empty build folder (`make signoff SIGNOFF_FLAGS=--release`, with the grade under the release bars) has not been run, so the grade's sign-off ran on its development build only and the release run's time is not measured. The plan's schedule (routes and ECO stages one at a time under a lock, the rest side by side) estimates it at about three and a half hours.
+- Release 2.0 is not signed off. In the release run (run 20) its sign-off under the release bars failed on two checks, and `signoff/pending` lists all three misses with their causes:
+  - Clock insertion delay 356.0 ps at SS (`scripts/check_clock.tcl`) and clock-pin slew 93.2 ps at TT against 60 ps (sign-off clocks), both at the nine flops of the writer's port 4 load gate, whose leaf buffer lies 20 um outside their box, just inside the tree stage's 20 um leaf limit. Commit 29d4e57 sets the grade's limit to 15 um, which at the tree stage leaves no leaf more than 12.1 um outside its flops' box; it has not been built through routing.
+  - Hold -4.4 ps at FF from `scan_in[7]` to chain 7's first flop. The grade's ECO route stopped on a router error (DRT-1231, a pin without access point on an untouched net), the ECO fell back to routing the whole block, as its log says, and it does not time the block again after that fallback.
+- The grade needs one more build, with the leaf limit and with the ECO's route retried on DRT-1231 and timed after any fallback, and then its own release run.
+- Release 1.1 in the release run (run 20): its ECO was ended by the machine's memory limit at 11:11 while the grade's sign-off ran beside it, and a second command resumed it; until that finishes, release 1.1's digests with the current flow and its sign-off in this run are not confirmed.
 - Release 1.0's timing ECO, as frozen with release 1.0, routes the whole block again when it repairs anything; release 2.0's ECO uses the incremental route with free neighbours.
 - Sign-off's frozen check does not count fill cells, so release 1.1's 25 removed fill cells are named in its record and not under `except`.
 - Clock insertion delay at SS is 8 ps inside the 350 ps cap in releases 1.0 and 1.1; run 13 (`runs/13_clock_insertion.rst`) explains why the tree has little room.
