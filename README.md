@@ -37,7 +37,7 @@ The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `ru
 | Clock insertion delay at SS | at most 350 ps | **356.0 ps (missed)** | 341.9 ps | 341.9 ps | `scripts/check_clock.tcl` |
 | Clock skew at SS | at most 80 ps | 67.2 ps | 54.8 ps | 54.9 ps | `scripts/check_clock.tcl` |
 | Clock-pin slew at TT | at most 60 ps | **93.2 ps (missed, nine flops)** | 49.3 ps | 49.3 ps | sign-off clocks |
-| Stall path and credit loop | one cycle, no exception | +225.9 and +440.1 ps setup at SS, +88.5 and +33.7 ps hold at FF | +414.5 and +602.0 ps setup, +82.9 and +32.9 ps hold | the same | `scripts/report_paths.tcl` |
+| Stall path and credit loop | one cycle, no exception | +223.4 and +439.6 ps setup at SS, +85.5 and +33.5 ps hold at FF | +414.5 and +602.0 ps setup, +82.9 and +32.9 ps hold | the same | `scripts/report_paths.tcl` |
 | Static IR drop | at most 3% per rail | 1.97% | 1.58% | 1.58% | sign-off ir |
 | SLVT share | at most 28% of cells | 5.2% | 5.2% | 5.2% | `scripts/check_vt.tcl` |
 | Outline | 1.5:1 at 54% starting utilization; die 26,400 to 27,200 um2 | release 1.1's: 195.21 x 130.14 um core, 53.9% at the start; die 26,829 um2 | the same | the same | `scripts/check_floorplan.tcl`, sign-off goals and frozen |
