@@ -657,5 +657,5 @@ The locked stages set the length.
 From run 18 and run 19 at twelve threads they take about 32 minutes (release 1.0's route), 33 (its ECO, which routes the whole block again), 20 (release 1.1's ECO), 30 (the grade's route) and 20 (the grade's ECO), 135 minutes in all, and the first of them can start about 25 minutes in, when release 1.0 reaches global routing.
 The last sign-off and its scripts take about 40 minutes more, so the run is estimated at about three and a half hours.
 
-On the machine of run 20, which routed about 1.7 times slower, the locked stages took 55 minutes (release 1.0's route), 51 (the grade's route), 51 (release 1.0's ECO) and 72 (the grade's ECO, with its fallback reroute), and each sign-off with its scripts took about an hour beside them.
+On the machine of run 20, which routed about 1.7 times slower, the locked stages took 55 minutes (release 1.0's route), 51 (the grade's route), 53 (release 1.0's ECO) and 72 (the grade's ECO, with its fallback reroute), and each sign-off with its scripts took 74 to 85 minutes beside them.
 Release 1.1's ECO, the last locked stage, was ended there by the machine's memory limit (31.8 GB resident) while the grade's sign-off ran beside it, so the lock alone did not keep the run inside the machine's memory.

@@ -91,17 +91,46 @@ Release 1.1
 Release 1.1's ECO stage started at 10:55, once the grade's ECO had left the lock, and was killed by the kernel for memory at 11:11 (``Out of memory: Killed process 18879 (openroad.bin)``, 31.8 GB resident).
 Beside it ran the grade's sign-off, which times its modes and corners in parallel, and probe sessions of the clock tree on the grade's final database, so the routing lock alone did not keep the run inside the machine's memory.
 The first command therefore could not build release 1.1 or compare the digests.
-A second command in the same folder resumed them at 11:52, with the grade's remaining scripts set to be the first victims of the memory limit (``oom_score_adj`` 1000):
+A second command in the same folder resumed them at 11:49, with the grade's remaining scripts set to be the first victims of the memory limit (``oom_score_adj`` 1000):
 
 ::
 
    make -j 2 signoff-1.1 signoff-digests THREADS=12 SIGNOFF_FLAGS=--release SIGNOFF_THREADS=4
 
+The resumed ECO gave run 18's figures and layout:
+
+::
+
+   eco: window check: 21 markers on the start database, 21 on the ECO's, 0 new or on a rerouted net
+   eco: release 1.1 has setup 82.3 ps at SS, hold 9.0 ps at FF and 32.0 ps at SS
+   eco: paths through the touched nets: setup 217.2 ps at SS, hold 41.9 ps at FF
+
+Release 1.1's sign-off under the release bars started at 12:24 in the second command and had not finished when this record was written. Its layout has the digests of run 18's, which signed off under the release bars.
+
 
 Digests and pins
 ----------------
 
-Release 1.0's final DEF and netlist have the committed digests (``3fece490...8709ec`` and ``17c9fa9a...2f2211``), so the tree stage's new setting leaves release 1.0 as it was.
+Both releases rebuilt to their committed digests, so the grade's settings leave releases 1.0 and 1.1 as they were, and the grade's pin reference holds release 1.1's pins:
+
+::
+
+   build/arbon_ekd/6_final.def: OK
+   build/arbon_ekd/6_final.v: OK
+   build/arbon_ekd_eco/6_final.def: OK
+   build/arbon_ekd_eco/6_final.v: OK
+   check_digests: PASS
+   compare_pins: build/arbon_ekd/3_pdn.odb has 430 pin shapes
+   compare_pins: build/arbon_ekd_eco/6_final.odb has 430 pin shapes
+   compare_pins: PASS pins, die and core are equal
+
+Time
+----
+
+The first command ran from 06:48 to 12:12 (5 hours 24 minutes) and stopped with make's error on release 1.1's ECO, before the summary of the status files, which a build failure skips.
+Its locked stages ran one at a time in this order: release 1.0's route (55 minutes), the grade's route (51), release 1.0's ECO (53, a whole-block route as frozen with release 1.0), the grade's ECO (72, with its fallback) and release 1.1's ECO (killed after 16 minutes; 27 minutes when resumed).
+Release 1.0's sign-off and scripts took 85 minutes (09:46 to 11:11) beside the grade's ECO and sign-off, and the grade's 74 minutes (10:58 to 12:12) beside release 1.1's ECO.
+The plan's estimate of three and a half hours assumed run 18's machine.
 
 
 What follows
