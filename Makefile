@@ -417,7 +417,8 @@ check-digests-fault: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb
 # Each release's sign-off writes its exit status and lets make go on, so
 # that one run judges all three releases. Up to SIGNOFF_JOBS builds and
 # sign-offs run side by side, the routes and ECO stages take turns under the
-# lock, and each sign-off run gets SIGNOFF_THREADS threads.
+# lock, and each sign-off run gets SIGNOFF_THREADS threads. A build stage
+# that fails leaves its release without a status, and the others go on.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_STATUS := build/signoff/status
 
@@ -461,7 +462,8 @@ check-pins-fault: $(BUILD_DIR)/2_floorplan.odb $(ECO_DIR)/6_final.odb
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	date +"signoff: started %F %T"
-	$(MAKE) -j $(SIGNOFF_JOBS) SIGNOFF_THREADS=4 signoff-1.0 signoff-1.1 signoff-2.0 signoff-digests
+	$(MAKE) -k -j $(SIGNOFF_JOBS) SIGNOFF_THREADS=4 signoff-1.0 signoff-1.1 signoff-2.0 signoff-digests || \
+	  echo "signoff: a build stage failed; its release has no status"
 	date +"signoff: ended %F %T"
 	status=0; \
 	for item in 1.0 1.1 2.0 digests; do \

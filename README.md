@@ -124,7 +124,7 @@ make grade-picture                # layout picture
 
 `make signoff` builds and signs off all three releases: up to three builds side by side (`SIGNOFF_JOBS`), detailed routing and the ECO stages one at a time under `build/heavy.lock` (each takes 27 to 33 GB), every layout stage at twelve threads, and each sign-off run at four.
 Releases 1.0 and 1.1 run with `SIGNOFF_FLAGS`; the grade with `GRADE_SIGNOFF_FLAGS`, which is `SIGNOFF_FLAGS` while `signoff/pending` holds no row of the grade's sign-off checks (`arbon_ekd_1g2:` keys) and a plain run otherwise.
-It then compares the release digests and the pins, and fails if any sign-off, script or comparison fails.
+It then compares the release digests and the pins, and fails if any sign-off, script or comparison fails. A build stage that fails leaves its release without a status, which fails the run too, while the other releases go on (run 20's first command stopped at such a failure before this was added).
 `signoff run CONFIG --record` writes a configuration's figures to `runs/signoff.csv`; it cannot be combined with `--release`.
 
 ## Repository
