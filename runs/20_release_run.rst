@@ -70,6 +70,10 @@ Sign-off of the grade under the release bars failed:
 - ``slack``: hold at FF -4.4 ps (func and shift) and -1.3 ps at SS and TT, from ``scan_in[7]`` to chain 7's first flop, ``g_lane[0].u_sampler.g_entry[9].entry[5]``. The port's budget counts from the reference register's clock (181.6 ps at FF), the flop is clocked at 209.9 ps, and the path holds only the input buffer (34.0 ps from the reference clock to the pin). Setup at SS is +21.6 ps.
 - ``clocks``: 8 of 10 items.
 
+Every other check passed, among them ``frozen`` (pins, pin order and outline against release 1.0's power-grid database), ``record`` (16 of 16), the bench and gate-level simulation at 0.833 ns, and power (61.3 mW, 24.1 mW in the SRAMs) and IR drop (1.97%).
+The project's scripts passed on the grade's layout except the clock check: ``check_vt`` (SLVT on 5.2% of 60,310 cells), ``check_floorplan``, ``report_paths`` (stall +223.4 ps and credit +439.6 ps setup at SS, +85.5 and +33.5 ps hold at FF), ``check_views``, the scan shift simulation of all eight chains and the reset simulation.
+The grade's LEF equals release 1.0's byte for byte.
+
 The project's clock check on the final layout:
 
 ::
