@@ -109,6 +109,64 @@ foreach inst [$block getInsts] {
 }
 puts [format "cts: moved %d leaf buffers to their sinks, farthest by %.1f um" $moved $farthest]
 
+# Give the loads that lie far from their leaf buffer a copy of that buffer,
+# driven from the same net, so that they keep their level of the tree. A
+# load 57 um from its leaf read 122.8 ps of clock slew at global routing.
+if {$clock_leaf_sink_limit ne ""} {
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tree_cells} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[[$sink getMaster] getName] in $tree_cells} {
+        set leaf 0
+        break
+      }
+      set sink_box [$sink getBBox]
+      set distance [expr {abs(([$sink_box xMin] + [$sink_box xMax]) / 2 - $x) + abs(([$sink_box yMin] + [$sink_box yMax]) / 2 - $y)}]
+      if {[ord::dbu_to_microns $distance] > $clock_leaf_sink_limit} {
+        lappend far $iterm
+      }
+    }
+    if {!$leaf || [llength $far] == 0} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_far"]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set far_net [odb::dbNet_create $block "[$net getName]_far"]
+    $far_net setSigType CLOCK
+    [$copy findITerm Y] connect $far_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      set sink_box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}]
+      incr sum_y [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+    puts "cts: [llength $far] loads of [$inst getName] behind [$copy getName]"
+  }
+  puts "cts: $copies leaf buffers copied for far loads"
+}
+
 # Legalize the tree buffers
 detailed_placement
 

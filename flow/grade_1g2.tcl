@@ -24,6 +24,11 @@ set clock_gate_root_offset_limit 2.0
 # at SS and 356.0 ps of insertion.
 set clock_leaf_offset_limit 15.0
 
+# Give the loads more than 40 um from their leaf buffer a copy of it. At
+# global routing with the 15 um limit, lane 1's limb_modulus[31] flop, 57 um
+# from its leaf, read 122.8 ps of clock slew; no other load lies over 40 um.
+set clock_leaf_sink_limit 40.0
+
 # Route the timing ECO's nets on the routed block, with the other nets free
 # to move
 set eco_route_mode open

@@ -98,6 +98,9 @@ set clock_leaf_offset_limit 20.0
 # A gated subtree's root buffer farther than this from its gate (um) is moved
 # beside it; empty leaves the roots where the tree builder put them
 set clock_gate_root_offset_limit {}
+# A leaf's loads farther than this from it (um) get a copy of the leaf
+# buffer; empty leaves every load on its leaf
+set clock_leaf_sink_limit {}
 set clock_insertion_limit_ps 350.0
 set clock_skew_limit_ps 80.0
 
