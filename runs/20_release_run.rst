@@ -142,6 +142,7 @@ What follows
 
 - Commit 29d4e57 sets the grade's leaf limit to 15 um (``flow/grade_1g2.tcl``). At the tree stage on the same placement it moved 108 leaves instead of 35, no leaf buffer lies more than 12.1 um outside its loads' box (21.1 um before), setup and hold stay at -2.5 and +4.5 ps, and the placement estimate of the latest sink is unchanged at 358.7 ps.
   At global routing (0 overflow, setup -5.0 ps, hold -0.4 ps at FF against +0.4 and +1.7 ps in this run) the clock was timed with the global routes' parasitics, which read the release run's writer flops at 402.7 ps and 119.2 ps of slew, 47 ps above their extracted insertion. With the 15 um limit the writer flops leave the top, and the latest sink reads 394.5 ps (8.2 ps earlier), but the slowest clock pin is now lane 1's ``limb_modulus[31]`` at 122.8 ps (54.8 ps in this run). Its leaf buffer did not move; it sits at (115, 104) um, 57 um from that flop at (157, 89), while its other loads lie at x 90 to 116 um, and the leaf's global route changed with its neighbours.
-  So the limit alone does not close the slew. A leaf net with a far sink needs that sink behind a buffer of its own (as the ECO already does for signal nets over the slew limit), and that step is not written.
+  So the limit alone does not close the slew.
+- Commit 8fdb2c7 gives the loads that lie more than 40 um from their leaf buffer a copy of that buffer on the leaf's own input net (``clock_leaf_sink_limit``), so they keep their level of the tree. On this placement it copies one leaf, for two ``limb_modulus`` flops. At global routing (0 overflow, setup -4.8 ps, hold -0.6 ps at FF) the latest clock pin reads 389.5 ps and the slowest clock slew 93.3 ps, still at ``limb_modulus[31]``, against 402.7 and 119.2 ps for this run's build. Scaled as the writer flops' figures scaled from global to detailed routing, that is about 344 ps of insertion at SS and about 73 ps of slew at TT, so the slew would still miss its 60 ps limit. Neither step has been taken through detailed routing.
 - The ECO's route should destroy the wires of a net whose pin lost its access points and route again before it falls back to the whole block, and the ECO should time the block again after any fallback route. Neither is written yet.
 - The grade needs one more build with both, and then a release run of its own.

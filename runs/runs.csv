@@ -26,3 +26,4 @@ release 1.1 and release 1.0 from an empty build folder (one make signoff --relea
 "release run of 1.0, 1.1 and 2.0: the 1.2 GHz grade (gated subtree roots beside their gates)",070838b,GDS and whole sign-off --release (SIGNOFF FAIL: slack hold -4.4 ps and clocks slew 93.2 ps; project clock check FAIL: insertion 356.0 ps at SS; ECO fell back to a whole-block reroute on DRT-1231),+21.6 (sign-off),0,-4.4 (sign-off),0,0,10027,60310,20_release_run.rst
 1.2 GHz grade: tree stage with the 15 um leaf limit,29d4e57,clock tree (no leaf buffer over 12.1 um outside its loads' box),-2.5,-5.5,+4.5,,,,,20_release_run.rst
 1.2 GHz grade: global route with the 15 um leaf limit,29d4e57,global route (0 overflow; latest clock pin 394.5 ps and slowest 122.8 ps slew with global-route parasitics),-5.0,-8.1,-0.4,0,,,60210,20_release_run.rst
+1.2 GHz grade: global route with the 15 um leaf limit and leaf copies for loads over 40 um,8fdb2c7,global route (0 overflow; latest clock pin 389.5 ps and slowest 93.3 ps slew with global-route parasitics),-4.8,-7.4,-0.6,0,,,60244,20_release_run.rst
