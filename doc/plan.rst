@@ -643,7 +643,7 @@ The release run's build with this step (run 20) brought those entries to 340.2 p
 The leaf buffers of the writer's load gates lay 19.6 to 22 um from the middle of their loads, just inside the flow's 20 um leaf limit, and 20 um outside their flops' box, so port 4's nine flops saw 95.3 ps of clock slew and 356.0 ps of insertion at SS.
 The grade therefore moves every leaf buffer more than 15 um from the middle of its loads (``clock_leaf_offset_limit``), which at the tree stage leaves no leaf more than 12.1 um outside its flops' box.
 Run 13 found that moving leaves of 5 to 15 um spreads the nets above them and costs insertion delay, so the limit stays above that range.
-A leaf's loads that lie more than 40 um from it get a copy of the leaf buffer on the leaf's own input net (``clock_leaf_sink_limit``), so that they keep their level of the tree; on the grade's placement this is one leaf, whose two farthest flops lay 57 um away.
+A leaf's loads that lie more than 40 um from it get a copy of the leaf buffer on the leaf's own input net (``clock_leaf_sink_limit``), so that they keep their level of the tree; on the grade's placement this is one leaf, with two flops more than 40 um away (the farther at 57 um).
 Both steps were judged at global routing only (``runs/20_release_run.rst``).
 
 Release run schedule
