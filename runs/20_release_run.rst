@@ -109,7 +109,7 @@ The resumed ECO gave run 18's figures and layout:
    eco: release 1.1 has setup 82.3 ps at SS, hold 9.0 ps at FF and 32.0 ps at SS
    eco: paths through the touched nets: setup 217.2 ps at SS, hold 41.9 ps at FF
 
-Release 1.1's sign-off under the release bars started at 12:24 in the second command and had not finished when this record was written. Its layout has the digests of run 18's, which signed off under the release bars.
+Release 1.1's sign-off under the release bars ran from 12:24 in the second command: ``SIGNOFF PASS arbon_ekd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``lock``, ``frozen`` and ``record`` (16 of 16) passing. The project's scripts on its layout were still running when this was written.
 
 
 Digests and pins
