@@ -56,7 +56,7 @@ Closed:
 - The port specification and plan (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model (`model/`), the RTL at two expanders and the self-checking testbench of twelve runs, which is locked for the grade.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis through scan insertion, clock tree, routing, a post-route timing ECO, fill and GDS, with the hand-off views (`make views`).
 - Release 1.0 and release 1.1 signed off together under the release bars by one `make signoff` from an empty build folder at cd8730d (run 18), with every project script passing on both layouts.
-- Release 1.0 signed off again in the release run of all three releases at 070838b (run 20), from an empty build folder: SIGNOFF PASS under the release bars (29 checks, record 16 of 16), every project script passing, and its final DEF and netlist equal to the committed digests.
+- Release 1.0 signed off again in the release run of all three releases at 070838b (run 20), from an empty build folder: SIGNOFF PASS under the release bars (29 checks, record 16 of 16), every project script passing, and its final DEF and netlist equal to the committed digests. Release 1.1 in the same run rebuilt to its committed digests and gave SIGNOFF PASS under the release bars (30 checks, record 16 of 16), after a second command resumed its ECO.
 - Release 2.0's plan: release 1.1 timed at 833 ps (121 failing endpoints, -84.7 ps, -2,346 ps) with every failing endpoint classified, and the cause and fix of each class (`doc/plan.rst`, section 1.2 GHz grade).
 - Release 2.0's builds: two builds from synthesis at 833 ps in release 1.1's outline, with setup and hold closed before detailed routing (run 19, and run 20 with each gated subtree's root buffer kept beside its clock gate, which took lane 0's sampler entries from 364.3 to 340.2 ps).
 - Release 2.0's sign-off configuration (`signoff/arbon_ekd_1g2.toml`) with its period goal, its SRAM power and its `[frozen]` table of pins, pin order and outline, recorded with `--record`, and SIGNOFF PASS under the release bars (`--release`, 30 checks, record 16 of 16) on run 19's development build.
