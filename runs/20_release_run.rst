@@ -72,7 +72,7 @@ Sign-off of the grade under the release bars failed:
 
 Every other check passed, among them ``frozen`` (pins, pin order and outline against release 1.0's power-grid database), ``record`` (16 of 16), the bench and gate-level simulation at 0.833 ns, and power (61.3 mW, 24.1 mW in the SRAMs) and IR drop (1.97%).
 The project's scripts passed on the grade's layout except the clock check: ``check_vt`` (SLVT on 5.2% of 60,310 cells), ``check_floorplan``, ``report_paths`` (stall +223.4 ps and credit +439.6 ps setup at SS, +85.5 and +33.5 ps hold at FF), ``check_views``, the scan shift simulation of all eight chains and the reset simulation.
-The grade's LEF equals release 1.0's byte for byte.
+The grade's LEF equals release 1.0's byte for byte, and release 1.1's (below).
 
 The project's clock check on the final layout:
 
@@ -109,7 +109,14 @@ The resumed ECO gave run 18's figures and layout:
    eco: release 1.1 has setup 82.3 ps at SS, hold 9.0 ps at FF and 32.0 ps at SS
    eco: paths through the touched nets: setup 217.2 ps at SS, hold 41.9 ps at FF
 
-Release 1.1's sign-off under the release bars ran from 12:24 in the second command: ``SIGNOFF PASS arbon_ekd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``lock``, ``frozen`` and ``record`` (16 of 16) passing. The project's scripts on its layout were still running when this was written.
+Release 1.1's sign-off under the release bars ran from 12:24 in the second command: ``SIGNOFF PASS arbon_ekd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``lock``, ``frozen`` and ``record`` (16 of 16) passing. Every project script passed on its layout (``check_clock``, ``check_vt`` at 5.2% of 60,099 cells, ``check_floorplan``, ``report_paths``, ``check_views``, the scan shift and the reset simulations), and the second command ended at 13:38 with both status files at 0:
+
+::
+
+   resume: 1.1 exit status 0
+   resume: digests exit status 0
+
+Release 2.0's LEF equals release 1.1's byte for byte.
 
 
 Digests and pins

@@ -68,7 +68,7 @@ Open:
   - Clock insertion delay 356.0 ps at SS (`scripts/check_clock.tcl`) and clock-pin slew 93.2 ps at TT against 60 ps (sign-off clocks), both at the nine flops of the writer's port 4 load gate, whose leaf buffer lies 20 um outside their box, just inside the tree stage's 20 um leaf limit. Commit 29d4e57 sets the grade's limit to 15 um, which at the tree stage leaves no leaf more than 12.1 um outside its flops' box and at global routing takes the latest sink 8.2 ps earlier, but leaves another leaf with a sink 57 um away at 122.8 ps of estimated slew. Commit 8fdb2c7 gives loads over 40 um from their leaf a copy of the leaf buffer, which at global routing reads 389.5 ps and 93.3 ps of slew against the release build's 402.7 and 119.2 ps; the slew is still expected to miss, and neither step has been built through detailed routing.
   - Hold -4.4 ps at FF from `scan_in[7]` to chain 7's first flop. The grade's ECO route stopped on a router error (DRT-1231, a pin without access point on an untouched net), the ECO fell back to routing the whole block, as its log says, and it does not time the block again after that fallback.
 - The grade needs one more build, with a closer look at the slew of the `limb_modulus` leaf, with the ECO's route retried on DRT-1231 and timed after any fallback, and then its own release run.
-- The release run did not finish in one command: release 1.1's ECO was ended by the machine's memory limit while the grade's sign-off ran beside it, at that commit a build failure stopped `make signoff` before its per-release summary (since 3f9e0c1 the other releases go on and the failed one reports no status), and a second command (`make signoff-1.1 signoff-digests`) finished release 1.1 and the digest comparison. The first command took 5 hours 24 minutes on a machine that routed about 1.7 times slower than run 18's. In that second command release 1.1 gave SIGNOFF PASS under the release bars (30 checks, record 16 of 16). The project's scripts on its layout were still running when this was written.
+- The release run did not finish in one command: release 1.1's ECO was ended by the machine's memory limit while the grade's sign-off ran beside it, at that commit a build failure stopped `make signoff` before its per-release summary (since 3f9e0c1 the other releases go on and the failed one reports no status), and a second command (`make signoff-1.1 signoff-digests`) finished release 1.1 and the digest comparison. The first command took 5 hours 24 minutes on a machine that routed about 1.7 times slower than run 18's. In that second command (11:49 to 13:38) release 1.1 gave SIGNOFF PASS under the release bars (30 checks, record 16 of 16) with every project script passing, and both status files read 0.
 - Release 1.0's timing ECO, as frozen with release 1.0, routes the whole block again when it repairs anything; release 2.0's ECO uses the incremental route with free neighbours.
 - Sign-off's frozen check does not count fill cells, so release 1.1's 25 removed fill cells are named in its record and not under `except`.
 - Clock insertion delay at SS is 8 ps inside the 350 ps cap in releases 1.0 and 1.1; run 13 (`runs/13_clock_insertion.rst`) explains why the tree has little room.
