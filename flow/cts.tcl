@@ -20,6 +20,25 @@ foreach inst [$block getInsts] {
   $inst swapMaster [[ord::get_db] findMaster $gate_cell]
 }
 
+# Find the clock net that a tree buffer drives, NULL for any other cell
+proc tree_output {inst tree_cells} {
+  if {[[$inst getMaster] getName] ni $tree_cells} {
+    return NULL
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return NULL
+  }
+  return $net
+}
+
+# Find the tree builder's dummy loads, inverters and buffers on a clock net
+# that drive nothing
+proc dummy_load {inst} {
+  set output [$inst findITerm Y]
+  expr {$output ne "NULL" && [$output getNet] eq "NULL" && [regexp {^(CK)?INV|^BUF} [[$inst getMaster] getName]]}
+}
+
 # Build the tree from clk over every register, clock gate and SRAM clock gate.
 # The SRAM clocks come from their own gates, which hang on this tree.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -70,11 +89,8 @@ set tree_cells [concat $clock_buffers $clock_root_buffer]
 set moved 0
 set farthest 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $tree_cells} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+  set net [tree_output $inst $tree_cells]
+  if {$net eq "NULL"} {
     continue
   }
   set sinks 0
@@ -88,6 +104,9 @@ foreach inst [$block getInsts] {
     if {[[$sink getMaster] getName] in $tree_cells} {
       set sinks 0
       break
+    }
+    if {$clock_dummy_loads_at_leaf && [dummy_load $sink]} {
+      continue
     }
     set box [$sink getBBox]
     incr sinks
@@ -115,11 +134,8 @@ puts [format "cts: moved %d leaf buffers to their sinks, farthest by %.1f um" $m
 if {$clock_leaf_sink_limit ne ""} {
   set copies 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $tree_cells} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    set net [tree_output $inst $tree_cells]
+    if {$net eq "NULL"} {
       continue
     }
     set box [$inst getBBox]
@@ -135,6 +151,9 @@ if {$clock_leaf_sink_limit ne ""} {
       if {[[$sink getMaster] getName] in $tree_cells} {
         set leaf 0
         break
+      }
+      if {$clock_dummy_loads_at_leaf && [dummy_load $sink]} {
+        continue
       }
       set sink_box [$sink getBBox]
       set distance [expr {abs(([$sink_box xMin] + [$sink_box xMax]) / 2 - $x) + abs(([$sink_box yMin] + [$sink_box yMax]) / 2 - $y)}]
@@ -165,6 +184,26 @@ if {$clock_leaf_sink_limit ne ""} {
     puts "cts: [llength $far] loads of [$inst getName] behind [$copy getName]"
   }
   puts "cts: $copies leaf buffers copied for far loads"
+}
+
+# Put each dummy load beside the tree buffer that drives it
+if {$clock_dummy_loads_at_leaf} {
+  set placed 0
+  foreach inst [$block getInsts] {
+    set net [tree_output $inst $tree_cells]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![dummy_load [$iterm getInst]]} {
+        continue
+      }
+      [$iterm getInst] setLocation [$box xMax] [$box yMin]
+      incr placed
+    }
+  }
+  puts "cts: placed $placed dummy loads beside their tree buffers"
 }
 
 # Legalize the tree buffers

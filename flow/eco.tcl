@@ -286,6 +286,24 @@ proc split_ends {net steps} {
   return [lsort -unique -integer $splits]
 }
 
+# Extend each split end of a wire by 1 nm into the other piece, and return
+# the steps with healed or unhealed, or the steps unchanged with none. An
+# extension that would widen the metal is not made.
+proc heal_split_ends {net steps} {
+  set splits [split_ends $net $steps]
+  if {[llength $splits] == 0} {
+    return [list $steps none]
+  }
+  set healed_steps $steps
+  foreach index $splits {
+    lset healed_steps $index 3 1
+  }
+  if {[wire_metal $healed_steps] ne [wire_metal $steps]} {
+    return [list $steps unhealed]
+  }
+  return [list $healed_steps "healed ([llength $splits])"]
+}
+
 # Give each delay cell on a port input's path the delay that best balances
 # the path's setup at SS against its hold at FF. Hold repair chooses delay
 # cells while the clock tree and wires are still estimates, and on an AXI
@@ -662,10 +680,63 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
   set router_changed {}
   set drc_report $build_dir/reports/6_eco_drc.rpt
   if {$open_route} {
+    # Heal the split ends on own pins of the untouched nets, as for a frozen
+    # route below. In run 20 one of the eight such nets stopped this route
+    # with DRT-1231 after 404 s.
+    set healed {}
+    set unhealed {}
+    foreach name [lsort [array names steps_before]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [info exists touched($name)] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set steps [wire_steps [$net getWire]]
+      if {[lsearch -index 0 $steps other] >= 0} {
+        continue
+      }
+      lassign [heal_split_ends $net $steps] steps status
+      if {[string match healed* $status]} {
+        write_wire $net $steps ROUTED
+        lappend healed "$name [lindex $status 1]"
+      } elseif {$status eq "unhealed"} {
+        lappend unhealed $name
+      }
+    }
+    puts "eco: split ends on own pins healed on [llength $healed] untouched nets: $healed"
+    if {[llength $unhealed] > 0} {
+      puts "eco: [llength $unhealed] nets keep split ends that a 1 nm extension would widen: $unhealed"
+    }
+
     # Route the touched nets on the routed block. The other nets keep their
     # wires but are not frozen, so the router may move them and runs all its
-    # passes, and sign-off's routing check judges the result.
-    lassign [route_touched $drc_report "incremental route with free neighbours"] route_failed violations message
+    # passes, and sign-off's routing check judges the result. When a pin of
+    # an untouched net has no access point (DRT-1231), that net's wire is
+    # destroyed and the route starts again, up to three times. The router
+    # names the pin only in the log.
+    set eco_log $build_dir/logs/6_eco.log
+    for {set attempt 1} {1} {incr attempt} {
+      lassign [route_touched $drc_report "incremental route with free neighbours"] route_failed violations message
+      if {!$route_failed || $message ne "DRT-1231" || $attempt > 3 || ![file exists $eco_log]} {
+        break
+      }
+      set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [exec cat $eco_log]]
+      if {[llength $pins] == 0} {
+        break
+      }
+      set pin [lindex $pins end]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        puts "eco: pin $pin without access point has no routed net to clear"
+        break
+      }
+      odb::dbWire_destroy [$net getWire]
+      set touched([$net getName]) 1
+      lappend touched_nets [$net getName]
+      puts "eco: pin $pin has no access point, so net [$net getName] loses its wire and the route starts again"
+    }
   } elseif {$incremental} {
     # Freeze the other nets as fixed wires, so that the router can neither rip
     # them up nor move them. The route stage wrote a straight wire that crossed
@@ -689,18 +760,11 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
         lappend left $name
         continue
       }
-      set splits [split_ends $net $steps]
-      if {[llength $splits] > 0} {
-        set healed_steps $steps
-        foreach index $splits {
-          lset healed_steps $index 3 1
-        }
-        if {[wire_metal $healed_steps] eq [wire_metal $steps]} {
-          set steps $healed_steps
-          lappend healed "$name ([llength $splits])"
-        } else {
-          lappend unhealed $name
-        }
+      lassign [heal_split_ends $net $steps] steps status
+      if {[string match healed* $status]} {
+        lappend healed "$name [lindex $status 1]"
+      } elseif {$status eq "unhealed"} {
+        lappend unhealed $name
       }
       write_wire $net $steps FIXED
       set checksum_frozen($name) [wire_checksum $net]

@@ -29,6 +29,13 @@ set clock_leaf_offset_limit 15.0
 # from its leaf, read 122.8 ps of clock slew; no other load lies over 40 um.
 set clock_leaf_sink_limit 40.0
 
+# Leave the tree builder's dummy loads out of the leaf moves and put them
+# beside their leaf buffer. The dummies stay where the builder put them, so
+# after the leaf moves 61 of them lay 10 to 53 um from their leaf, and the
+# leaf copy for limb_modulus[31] took one along and sat halfway between the
+# two, still at 91 ps of clock slew at global routing.
+set clock_dummy_loads_at_leaf 1
+
 # Route the timing ECO's nets on the routed block, with the other nets free
 # to move
 set eco_route_mode open

@@ -101,6 +101,9 @@ set clock_gate_root_offset_limit {}
 # A leaf's loads farther than this from it (um) get a copy of the leaf
 # buffer; empty leaves every load on its leaf
 set clock_leaf_sink_limit {}
+# With 1, the tree builder's dummy loads are left out of the leaf moves and
+# placed beside their leaf buffer afterwards
+set clock_dummy_loads_at_leaf 0
 set clock_insertion_limit_ps 350.0
 set clock_skew_limit_ps 80.0
 
