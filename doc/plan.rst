@@ -623,6 +623,7 @@ Settings of the first attempt
 - Setup is repaired with 20 ps of margin at placement, after the clock tree and at global routing, because release 1.0's worst path lost 17 ps between the tree and global routing.
 - Repair may use SLVT cells; the grade plans an SLVT share under 15% against the limit of 28%.
 - The timing ECO after routing repairs what extraction shows and routes only the nets it touched, with the other nets free to move, on the routed database. A whole-block reroute is a fallback, which the log names.
+- Before that route, the split ends that an untouched net has on its own pin shapes get the 1 nm extension of the frozen route, because run 20's incremental route stopped on such a net with DRT-1231. If a pin still has no access point, the net of that pin loses its wire and the route starts again, up to three times, before the fallback.
 
 The build added three steps to the grade's ECO, each from a report of run 19 (``runs/19_grade_1g2.rst``): the delay cells on port inputs short of setup are set to the HB cell that best balances their setup and hold, before and after hold repair; a net that the extracted wires leave over its slew limit has its farther loads moved behind a buffer; and a scan chain whose first or last flop, a port register in the functional mode, lies more than 25 ps from the mean clock arrival gets the nearest flop inside that window at that end.
 
@@ -645,6 +646,12 @@ The grade therefore moves every leaf buffer more than 15 um from the middle of i
 Run 13 found that moving leaves of 5 to 15 um spreads the nets above them and costs insertion delay, so the limit stays above that range.
 A leaf's loads that lie more than 40 um from it get a copy of the leaf buffer on the leaf's own input net (``clock_leaf_sink_limit``), so that they keep their level of the tree; on the grade's placement this is one leaf, with two flops more than 40 um away (the farther at 57 um).
 Both steps were judged at global routing only (``runs/20_release_run.rst``).
+
+The tree builder also adds dummy loads (inverters and buffers whose outputs drive nothing) to balance its branches, and it places them beside the leaf buffer as it stood then.
+They stay there when the leaf buffer moves to its flops, so after the leaf moves 61 of them lay 10 to 53 um from their leaf.
+Each one pulled its leaf's move back toward the old place and added a wire to the leaf net, and one of them was the second far load of the leaf copy above, which then sat halfway between the flop and the dummy at 91 ps of clock slew with global-route parasitics.
+The grade sets ``clock_dummy_loads_at_leaf``, which leaves the dummies out of the leaf moves and the far-load test and then places every dummy beside its leaf buffer before legalization (1,257 on the grade's placement).
+At global routing this took the slowest flop clock pin from 93.3 ps to 48.4 ps, with global-route parasitics at SS, while the latest arrival moved from 389.5 ps to 395.2 ps, behind a gated subtree root net in lane 1's expander that global routing gave 41 fF instead of 27 fF (``runs/21_grade_dummy_loads.rst``).
 
 Release run schedule
 ~~~~~~~~~~~~~~~~~~~~
