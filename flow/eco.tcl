@@ -681,10 +681,13 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
   set drc_report $build_dir/reports/6_eco_drc.rpt
   if {$open_route} {
     # Heal the split ends on own pins of the untouched nets, as for a frozen
-    # route below. In run 20 one of the eight such nets stopped this route
-    # with DRT-1231 after 404 s.
+    # route below, and freeze those nets for the route. In run 20 one of the
+    # eight such nets stopped this route with DRT-1231 after 404 s. Healed
+    # wires left free in run 21 came back from the router with the healed
+    # piece dropped, nine opens that the router did not count.
     set healed {}
     set unhealed {}
+    set frozen {}
     foreach name [lsort [array names steps_before]] {
       set net [$block findNet $name]
       if {$net eq "NULL" || [info exists touched($name)] || [$net getWire] eq "NULL"} {
@@ -696,13 +699,15 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
       }
       lassign [heal_split_ends $net $steps] steps status
       if {[string match healed* $status]} {
-        write_wire $net $steps ROUTED
+        write_wire $net $steps FIXED
+        set checksum_frozen($name) [wire_checksum $net]
+        lappend frozen $name
         lappend healed "$name [lindex $status 1]"
       } elseif {$status eq "unhealed"} {
         lappend unhealed $name
       }
     }
-    puts "eco: split ends on own pins healed on [llength $healed] untouched nets: $healed"
+    puts "eco: split ends on own pins healed and frozen on [llength $healed] untouched nets: $healed"
     if {[llength $unhealed] > 0} {
       puts "eco: [llength $unhealed] nets keep split ends that a 1 nm extension would widen: $unhealed"
     }
@@ -736,6 +741,20 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
       set touched([$net getName]) 1
       lappend touched_nets [$net getName]
       puts "eco: pin $pin has no access point, so net [$net getName] loses its wire and the route starts again"
+    }
+
+    # Give the healed nets back their own wires
+    foreach name $frozen {
+      set net [$block findNet $name]
+      if {[info exists touched($name)]} {
+        continue
+      }
+      if {[wire_checksum $net] eq $checksum_frozen($name)} {
+        write_wire $net $steps_before($name) ROUTED
+      } else {
+        lappend router_changed $name
+        write_wire $net [wire_steps [$net getWire]] ROUTED
+      }
     }
   } elseif {$incremental} {
     # Freeze the other nets as fixed wires, so that the router can neither rip
