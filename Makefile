@@ -342,8 +342,9 @@ GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) FLOW_GRADE=$(GRADE_SETTINGS) THREADS
   SIGNOFF_NAME=$(GRADE_NAME) RTL_FILES="$(GRADE_RTL)"
 
 # The grade's sign-off runs under the release bars once nothing of it is
-# pending, and as a plain run while it has open rows
-GRADE_SIGNOFF_FLAGS ?= $(if $(shell grep -s '^$(GRADE_NAME):' signoff/pending),,$(SIGNOFF_FLAGS))
+# pending, and as a plain run while it has open rows, the sign-off's own
+# (arbon_ekd_1g2:...) or the project's scripts' (arbon_ekd_1g2_...)
+GRADE_SIGNOFF_FLAGS ?= $(if $(shell grep -s -E '^$(GRADE_NAME)[:_]' signoff/pending),,$(SIGNOFF_FLAGS))
 
 GRADE_STAGES := synth floorplan pdn place cts grt route eco final gds image check-floorplan
 .PHONY: grade-sources grade-views grade-picture grade-signoff grade-signoff-scripts grade-rtl-proof grade-rtl-proof-fault grade-early \

@@ -136,12 +136,12 @@ The rows below are the faults found in that plan, each with the fix that the gra
      - A post-route repair of 124 or 162 nets still had M2 shorts at router iterations 21 and 22, which cleared only in the near-violation pass of iteration 23. Release 1.1's ECO route ends at iteration 22, so a grade that starts 85 ps short would stop there.
      - serious
      - Setup and hold are closed before detailed routing, so the post-route ECO stays small. The grade's database is not frozen, so its ECO routes the touched nets with the other nets free and runs the router's later passes, and sign-off's routing check judges the result. A whole-block reroute is only a fallback, named in the log.
-     - The grade's ECO stage log (four ECO runs, each routed incrementally to 0 violations, no fallback) and sign-off routing on its layout (run 19). In the release run the incremental route stopped on a router error (DRT-1231) and the ECO fell back to a whole-block reroute, named in its log, which left a 4.4 ps hold miss that the ECO did not time (run 20). A retry of the incremental route on DRT-1231 and a timing pass after any fallback are open.
+     - The grade's ECO stage log (four ECO runs, each routed incrementally to 0 violations, no fallback) and sign-off routing on its layout (run 19). In the release run the incremental route stopped on a router error (DRT-1231) and the ECO fell back to a whole-block reroute, named in its log, which left a 4.4 ps hold miss that the ECO did not time (run 20). The ECO now heals the split ends on own pins that caused that error and freezes those nets for its route. In run 21 the incremental route reached 0 violations on its first attempt with no fallback, and sign-off routing and LVS passed on the layout; the first ECO of that run, with the healed nets left free, gave nine opens that sign-off found and the router did not count. The retry on DRT-1231 has not been exercised, and the ECO still does not time the block again after a fallback.
    * - DR-20
      - If the grade misses 1.2 GHz and lists it as pending, ``--release`` fails it, and one set of flags for every configuration makes the whole ``make signoff`` exit 1, so releases 1.0 and 1.1 lose their release run too.
      - serious
      - The grade's configuration gets its own flags (``GRADE_SIGNOFF_FLAGS``): ``--release`` when nothing of it is pending, a plain run otherwise. The exit status of ``make signoff`` rests on releases 1.0 and 1.1 under the release bars, the grade's verdict, the digest and pin comparisons and the scripts.
-     - The release run's log (run 20): each release's verdict and scripts write a status of their own, release 1.0 passed under the release bars while the grade failed. The grade had no sign-off row pending then, so it ran with ``--release``; the plain run with listed misses has not yet been exercised.
+     - The release run's log (run 20): each release's verdict and scripts write a status of their own, release 1.0 passed under the release bars while the grade failed. The grade had no sign-off row pending then, so it ran with ``--release``. The plain run that a listed miss selects was exercised by ``make grade-signoff`` in run 21, not yet inside a release run.
    * - DR-21
      - Three builds in series take about 450 minutes, and about 5.4 hours even with one route at a time, against a six-hour landing.
      - serious

@@ -653,6 +653,11 @@ Each one pulled its leaf's move back toward the old place and added a wire to th
 The grade sets ``clock_dummy_loads_at_leaf``, which leaves the dummies out of the leaf moves and the far-load test and then places every dummy beside its leaf buffer before legalization (1,257 on the grade's placement).
 At global routing this took the slowest flop clock pin from 93.3 ps to 48.4 ps, with global-route parasitics at SS, while the latest arrival moved from 389.5 ps to 395.2 ps, behind a gated subtree root net in lane 1's expander that global routing gave 41 fF instead of 27 fF (``runs/21_grade_dummy_loads.rst``).
 
+The third build (run 21) met the slew limit (43.6 ps at TT) and passed sign-off, but its insertion delay is 359.7 ps at SS.
+The latest sinks are lane 1's Keccak state flops behind that root net, whose stage to the farthest buffer takes 73.4 ps at SS.
+The gated subtrees hang two buffer levels below a gate that sits on a leaf of the main tree, so they are the last sinks wherever the gated flops spread widely, as lane 1's expander state does across about 100 um.
+Splitting wide subtree roots in two moves their wire onto the ``ICGx2`` gate and was 34 ps worse at global routing, so the grade keeps one root per gate.
+
 Release run schedule
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -27,3 +27,7 @@ release 1.1 and release 1.0 from an empty build folder (one make signoff --relea
 1.2 GHz grade: tree stage with the 15 um leaf limit,29d4e57,clock tree (no leaf buffer over 12.1 um outside its loads' box),-2.5,-5.5,+4.5,,,,,20_release_run.rst
 1.2 GHz grade: global route with the 15 um leaf limit,29d4e57,global route (0 overflow; latest clock pin 394.5 ps and slowest 122.8 ps slew with global-route parasitics),-5.0,-8.1,-0.4,0,,,60210,20_release_run.rst
 1.2 GHz grade: global route with the 15 um leaf limit and leaf copies for loads over 40 um,8fdb2c7,global route (0 overflow; latest clock pin 389.5 ps and slowest 93.3 ps slew with global-route parasitics),-4.8,-7.4,-0.6,0,,,60244,20_release_run.rst
+1.2 GHz grade run 21: tree stage with dummy loads beside their leaf,f5ce517,clock tree (145 leaves moved; 1257 dummy loads placed beside their leaf),-1.5,-3.4,+4.2,,,,59971,21_grade_dummy_loads.rst
+1.2 GHz grade run 21: global route,f5ce517,global route (0 overflow; latest clock pin 395.2 ps and slowest flop clock slew 48.4 ps with global-route parasitics),-1.6,-1.6,-0.6,0,,,60217,21_grade_dummy_loads.rst
+1.2 GHz grade run 21: detailed route,f5ce517,detailed route (0 violations; 36 minutes),-14.4,-14.4,+3.2,,0,,60217,21_grade_dummy_loads.rst
+1.2 GHz grade run 21: ECO with healed nets left free,f5ce517,GDS and partial sign-off (incremental route 0 violations but 9 opens on healed nets found by sign-off routing and lvs; insertion 359.7 ps and clock-pin slew 43.6 ps TT),+3.9 (sign-off),0,+3.2 (sign-off),,0,,60285,21_grade_dummy_loads.rst

@@ -2,15 +2,15 @@
 
 Arbon-EKD is the evaluation-key decompression and tiling block of a CKKS accelerator, one instance ahead of each key-switch inner-product cluster.
 It reads the b half of a key digit over an AXI4 read master, regenerates the mask half from a 256-bit seed with two SHAKE128 expanders and rejection samplers, and delivers (b, mask) coefficient pairs in the inner-product unit's transposed 32x32 tile order, two pairs a cycle.
-It is a flat hard macro, `arbon_ekd`, in ASAP7, with eight `fakeram_256x64` SRAMs as two ping-pong tile buffers, released at 1.0 GHz (releases 1.0 and 1.1), with a 1.2 GHz grade (release 2.0) built but not yet signed off.
+It is a flat hard macro, `arbon_ekd`, in ASAP7, with eight `fakeram_256x64` SRAMs as two ping-pong tile buffers, released at 1.0 GHz (releases 1.0 and 1.1), with a 1.2 GHz grade (release 2.0) built three times and not yet signed off, since its clock insertion delay misses the 350 ps cap (356.0 ps at best).
 
-![Release 2.0, the 1.2 GHz grade, in the release run (run 20), cells coloured by unit](runs/release_2_0.png)
+![Release 2.0, the 1.2 GHz grade, in its third build (run 21), cells coloured by unit](runs/release_2_0.png)
 
 ## Releases
 
 | Release | What it is | Built by | Signed off |
 |---|---|---|---|
-| 2.0 | The 1.2 GHz grade of release 1.1: the same function, die, core, pins and pin order, built from synthesis at 833 ps (`flow/grade_1g2.tcl`, `grade/`) | `make grade-gds` in `build/arbon_ekd_1g2` | **Not signed off.** In the release run (run 20, commit 070838b) sign-off failed on hold (-4.4 ps at FF, one port input) and on clock-pin slew (93.2 ps at TT at nine flops), and the project's clock check on insertion delay (356.0 ps at SS against 350 ps). The development build of run 19 passed sign-off but missed the insertion cap (364.3 ps) |
+| 2.0 | The 1.2 GHz grade of release 1.1: the same function, die, core, pins and pin order, built from synthesis at 833 ps (`flow/grade_1g2.tcl`, `grade/`) | `make grade-gds` in `build/arbon_ekd_1g2` | **Not signed off.** Its third build (run 21, development build of commit 0f115a2) gave SIGNOFF PASS (30 checks, record 16 of 16, a plain run since one row is pending), but the project's clock check finds the insertion delay at 359.7 ps at SS against 350 ps. The best insertion so far is 356.0 ps (run 20), whose release-run sign-off failed on hold and clock-pin slew |
 | 1.1 | Release 1.0 with one functional ECO: `status_error` also rises on an R beat with SLVERR or DECERR (`eco/`) | `make eco-layout eco-gds` in `build/arbon_ekd_eco`, from release 1.0's final database | SIGNOFF PASS under the release bars (run 18, commit cd8730d; again in run 20 at 070838b, resumed after a memory kill) |
 | 1.0 | The first release at 1.0 GHz | `make gds` in `build/arbon_ekd` | SIGNOFF PASS under the release bars (runs 16, 18 and 20) |
 
@@ -24,28 +24,28 @@ In the release run at commit 070838b (run 20), which has every grade setting, bo
 
 ## Targets and results
 
-Release 2.0's figures come from the release run at commit 070838b (run 20, `runs/20_release_run.rst`): `signoff run signoff/arbon_ekd_1g2.toml --release` and the project's scripts on the grade's layout. Its sign-off configuration was recorded with `--record` on run 19's development build (`runs/signoff.csv`). Releases 1.1 and 1.0's figures come from run 18 at commit cd8730d, and release 1.0's layout of run 20 has the same digests.
-The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `runs/release_2_0_paths_ff.txt` (stall path and credit loop), `runs/release_2_0_clock_latency.txt` (clock latency and skew at each corner and mode) and `runs/release_2_0_signoff_excerpt.txt` (the verdict); those of release 1.1 are `runs/paths_ss.txt`, `runs/paths_ff.txt`, `runs/clock_latency.txt` and `runs/signoff_excerpt.txt`.
+Release 2.0's figures come from its third build, the development build of commit 0f115a2 (run 21, `runs/21_grade_dummy_loads.rst`): `signoff run signoff/arbon_ekd_1g2.toml` and the project's scripts on the grade's layout. That commit has not yet been through a release run. Its sign-off configuration was recorded with `--record` on run 19's development build (`runs/signoff.csv`). Releases 1.1 and 1.0's figures come from run 18 at commit cd8730d, and release 1.0's layout of run 20 has the same digests.
+The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `runs/release_2_0_paths_ff.txt` (stall path and credit loop), `runs/release_2_0_clock_latency.txt` (clock latency and skew at each corner and mode) and `runs/release_2_0_signoff_excerpt.txt` (the verdict), all from run 21; those of release 1.1 are `runs/paths_ss.txt`, `runs/paths_ff.txt`, `runs/clock_latency.txt` and `runs/signoff_excerpt.txt`.
 
 | Target | Specification | Release 2.0 | Release 1.1 | Release 1.0 | Check |
 |---|---|---|---|---|---|
 | Clock | 1.0 GHz; 1.2 GHz for the grade | 833 ps | 1,000 ps | 1,000 ps | sign-off sdc and goals |
 | Limb time | at most 32,800 cycles | 32,768 | 32,768 | 32,768 | sign-off bench, `test=workload` |
 | Tile latency | at most 5 cycles | 4 | 4 | 4 | sign-off bench, `test=latency` |
-| Setup at SS, 5% OCV, 30 ps | no negative slack | +21.6 ps | +82.3 ps | +82.4 ps | sign-off slack |
-| Hold at FF, 8 ps, func and shift | no negative slack | **-4.4 ps (missed, `scan_in[7]`)** | +9.0 ps | +9.0 ps | sign-off slack |
-| Clock insertion delay at SS | at most 350 ps | **356.0 ps (missed)** | 341.9 ps | 341.9 ps | `scripts/check_clock.tcl` |
-| Clock skew at SS | at most 80 ps | 67.2 ps | 54.8 ps | 54.9 ps | `scripts/check_clock.tcl` |
-| Clock-pin slew at TT | at most 60 ps | **93.2 ps (missed, nine flops)** | 49.3 ps | 49.3 ps | sign-off clocks |
-| Stall path and credit loop | one cycle, no exception | +223.4 and +439.6 ps setup at SS, +85.5 and +33.5 ps hold at FF | +414.5 and +602.0 ps setup, +82.9 and +32.9 ps hold | the same | `scripts/report_paths.tcl` |
-| Static IR drop | at most 3% per rail | 1.97% | 1.58% | 1.58% | sign-off ir |
+| Setup at SS, 5% OCV, 30 ps | no negative slack | +3.9 ps | +82.3 ps | +82.4 ps | sign-off slack |
+| Hold at FF, 8 ps, func and shift | no negative slack | +3.2 ps | +9.0 ps | +9.0 ps | sign-off slack |
+| Clock insertion delay at SS | at most 350 ps | **359.7 ps (missed; 356.0 ps in run 20)** | 341.9 ps | 341.9 ps | `scripts/check_clock.tcl` |
+| Clock skew at SS | at most 80 ps | 68.9 ps | 54.8 ps | 54.9 ps | `scripts/check_clock.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 43.6 ps | 49.3 ps | 49.3 ps | sign-off clocks |
+| Stall path and credit loop | one cycle, no exception | +217.8 and +436.4 ps setup at SS, +91.9 and +34.3 ps hold at FF | +414.5 and +602.0 ps setup, +82.9 and +32.9 ps hold | the same | `scripts/report_paths.tcl` |
+| Static IR drop | at most 3% per rail | 2.04% | 1.58% | 1.58% | sign-off ir |
 | SLVT share | at most 28% of cells | 5.2% | 5.2% | 5.2% | `scripts/check_vt.tcl` |
 | Outline | 1.5:1 at 54% starting utilization; die 26,400 to 27,200 um2 | release 1.1's: 195.21 x 130.14 um core, 53.9% at the start; die 26,829 um2 | the same | the same | `scripts/check_floorplan.tcl`, sign-off goals and frozen |
-| Placed cells | about 50,000 (the specification's estimate; the plan's measured size is 60,097) | 60,310 | 60,099 | 60,097 | sign-off placement |
+| Placed cells | about 50,000 (the specification's estimate; the plan's measured size is 60,097) | 60,285 | 60,099 | 60,097 | sign-off placement |
 | Slew, capacitance, fanout | Liberty limits | no violation | no violation | no violation | sign-off electrical |
 | DRC and LVS | no class of error beyond a stock block's | none beyond the stock rules, LVS pass | the same | the same | sign-off drc, lvs |
 | Coverage and mutants | 90%, and 85% and 70% caught | 100% lines and branches, 93.3% and 100% (survivors 23 and 29) | 100%, 96.7% and 100% | 100%, 96.7% and 100% | sign-off coverage, mutants |
-| Power in the workload | each SRAM at 2.5 mW (3.0 mW at 1.2 GHz) | 61.3 mW, 24.1 mW in the SRAMs | 51.1 mW | 51.1 mW | sign-off power |
+| Power in the workload | each SRAM at 2.5 mW (3.0 mW at 1.2 GHz) | 61.4 mW, 24.1 mW in the SRAMs | 51.1 mW | 51.1 mW | sign-off power |
 
 The SRAM's Liberty view is typical-only, so the power, IR drop and SRAM path timing rest on an abstract model and are estimates.
 The mutant draws hold two candidates for survivors (23 and 29), both proven equivalent by `make formal` and `make eco-formal`; sign-off replaces one when its own proof settles it in time, so a run shows one or two. They sit in the expander and the writer, which the grade's patch leaves as they are; the proofs were not run again on the grade's copy.
@@ -58,16 +58,15 @@ Closed:
 - Release 1.0 and release 1.1 signed off together under the release bars by one `make signoff` from an empty build folder at cd8730d (run 18), with every project script passing on both layouts.
 - Release 1.0 signed off again in the release run of all three releases at 070838b (run 20), from an empty build folder: SIGNOFF PASS under the release bars (29 checks, record 16 of 16), every project script passing, and its final DEF and netlist equal to the committed digests. Release 1.1 in the same run rebuilt to its committed digests and gave SIGNOFF PASS under the release bars (30 checks, record 16 of 16), after a second command resumed its ECO.
 - Release 2.0's plan: release 1.1 timed at 833 ps (121 failing endpoints, -84.7 ps, -2,346 ps) with every failing endpoint classified, and the cause and fix of each class (`doc/plan.rst`, section 1.2 GHz grade).
-- Release 2.0's builds: two builds from synthesis at 833 ps in release 1.1's outline, with setup and hold closed before detailed routing (run 19, and run 20 with each gated subtree's root buffer kept beside its clock gate, which took lane 0's sampler entries from 364.3 to 340.2 ps).
+- Release 2.0's builds: three builds from synthesis at 833 ps in release 1.1's outline, with setup and hold closed before detailed routing: run 19; run 20, with each gated subtree's root buffer kept beside its clock gate, which took lane 0's sampler entries from 364.3 to 340.2 ps; and run 21, with the 15 um leaf limit, a copy of the leaf buffer for far loads and the tree builder's dummy loads placed beside their leaf, which took the clock-pin slew from 93.2 to 43.6 ps at TT. In run 21 the ECO's incremental route reached 0 violations without a fallback, and the grade's sign-off passed every check (SIGNOFF PASS, 30 checks, record 16 of 16) with every project script passing except the clock check.
 - Release 2.0's sign-off configuration (`signoff/arbon_ekd_1g2.toml`) with its period goal, its SRAM power and its `[frozen]` table of pins, pin order and outline, recorded with `--record`, and SIGNOFF PASS under the release bars (`--release`, 30 checks, record 16 of 16) on run 19's development build.
 - The digest comparison of releases 1.0 and 1.1 in `make signoff`, seen to fail on a netlist with one changed line, and the pin comparison behind the grade's `[frozen]` start, seen to fail on the floorplan database, which has no supply pins yet (the commands of `make check-digests-fault` and `make check-pins-fault`, run by hand on the development build, run 19).
 - CI runs the grade's early sign-off on its synthesized netlist.
 
 Open:
-- Release 2.0 is not signed off. In the release run (run 20) its sign-off under the release bars failed on two checks, and `signoff/pending` lists all three misses with their causes:
-  - Clock insertion delay 356.0 ps at SS (`scripts/check_clock.tcl`) and clock-pin slew 93.2 ps at TT against 60 ps (sign-off clocks), both at the nine flops of the writer's port 4 load gate, whose leaf buffer lies 20 um outside their box, just inside the tree stage's 20 um leaf limit. Commit 29d4e57 sets the grade's limit to 15 um, which at the tree stage leaves no leaf more than 12.1 um outside its flops' box and at global routing takes the latest sink 8.2 ps earlier, but leaves another leaf with a sink 57 um away at 122.8 ps of estimated slew. Commit 8fdb2c7 gives loads over 40 um from their leaf a copy of the leaf buffer, which at global routing reads 389.5 ps and 93.3 ps of slew against the release build's 402.7 and 119.2 ps; the slew is still expected to miss, and neither step has been built through detailed routing.
-  - Hold -4.4 ps at FF from `scan_in[7]` to chain 7's first flop. The grade's ECO route stopped on a router error (DRT-1231, a pin without access point on an untouched net), the ECO fell back to routing the whole block, as its log says, and it does not time the block again after that fallback.
-- The grade needs one more build, with a closer look at the slew of the `limb_modulus` leaf, with the ECO's route retried on DRT-1231 and timed after any fallback, and then its own release run.
+- Release 2.0 is not signed off. Its clock insertion delay misses the 350 ps cap after three builds, and `signoff/pending` lists it with its cause: 359.7 ps at SS in run 21 (356.0 ps in run 20, the best). The latest sinks are the flops of lane 1's Keccak state, two buffer levels below their clock gate, where the root buffer of the gated subtree drives eight buffers spread over 55 um of lane 1's expander. The tree builder does not balance through the clock gates. A trial that split each wide subtree root in two (judged at global routing, run 21's record) made the latest sink 34 ps later, since the gate itself then drives the wire.
+- Release 2.0's commit 0f115a2 has been built and signed off in a development build only; the release run of all three releases at that commit is still to be run. Releases 1.0 and 1.1 were last rebuilt to their digests at 070838b, and the grade settings added since then are off by default.
+- The ECO's retry on DRT-1231 has not been exercised, and the ECO does not time the block again after a fallback reroute.
 - The release run did not finish in one command: release 1.1's ECO was ended by the machine's memory limit while the grade's sign-off ran beside it, at that commit a build failure stopped `make signoff` before its per-release summary (since 3f9e0c1 the other releases go on and the failed one reports no status), and a second command (`make signoff-1.1 signoff-digests`) finished release 1.1 and the digest comparison. The first command took 5 hours 24 minutes on a machine that routed about 1.7 times slower than run 18's. In that second command (11:49 to 13:38) release 1.1 gave SIGNOFF PASS under the release bars (30 checks, record 16 of 16) with every project script passing, and both status files read 0.
 - Release 1.0's timing ECO, as frozen with release 1.0, routes the whole block again when it repairs anything; release 2.0's ECO uses the incremental route with free neighbours.
 - Sign-off's frozen check does not count fill cells, so release 1.1's 25 removed fill cells are named in its record and not under `except`.
@@ -90,7 +89,7 @@ make ci
 ```
 
 It runs the model's tests, `signoff run signoff/arbon_ekd.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/arbon_ekd_eco.toml --only lock,design,bench` on the ECO's patched copy, `signoff run signoff/arbon_ekd_1g2.toml --early` on the grade's synthesized netlist, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state reset simulation of the placed netlist.
-From an empty build folder and an empty home folder it took 20 minutes 45 seconds on four threads at commit 3f9e0c1, with release 1.1's sign-off running on the same machine (20 minutes 57 seconds at 3d14841 beside the release run's detailed routing, and 14 minutes 5 seconds at 713926f on an earlier machine).
+From an empty build folder and an empty home folder it took 14 minutes 45 seconds on four threads at commit eb9b671, with the grade's sign-off running on the same machine (20 minutes 45 seconds at 3f9e0c1 beside release 1.1's sign-off 20 minutes 57 seconds at 3d14841 beside the release run's detailed routing, and 14 minutes 5 seconds at 713926f on an earlier machine).
 
 Release 1.0 builds stage by stage in `build/arbon_ekd`, each stage only when the content of its inputs changes:
 
