@@ -31,3 +31,5 @@ release 1.1 and release 1.0 from an empty build folder (one make signoff --relea
 1.2 GHz grade run 21: global route,f5ce517,global route (0 overflow; latest clock pin 395.2 ps and slowest flop clock slew 48.4 ps with global-route parasitics),-1.6,-1.6,-0.6,0,,,60217,21_grade_dummy_loads.rst
 1.2 GHz grade run 21: detailed route,f5ce517,detailed route (0 violations; 36 minutes),-14.4,-14.4,+3.2,,0,,60217,21_grade_dummy_loads.rst
 1.2 GHz grade run 21: ECO with healed nets left free,f5ce517,GDS and partial sign-off (incremental route 0 violations but 9 opens on healed nets found by sign-off routing and lvs; insertion 359.7 ps and clock-pin slew 43.6 ps TT),+3.9 (sign-off),0,+3.2 (sign-off),,0,,60285,21_grade_dummy_loads.rst
+1.2 GHz grade run 21: ECO with healed nets frozen and sign-off,0f115a2,GDS and whole sign-off (SIGNOFF PASS; project clock check FAIL: insertion 359.7 ps at SS; ECO incremental route without fallback),+3.9 (sign-off),0,+3.2 (sign-off),,0,10026,60285,21_grade_dummy_loads.rst
+1.2 GHz grade trial: wide gated subtree roots split in two (not committed),f5ce517 with a trial step,global route (0 overflow; latest clock pin 429.1 ps with global-route parasitics against 395.2 ps),-2.0,-5.4,+1.3,0,,,60338,21_grade_dummy_loads.rst
