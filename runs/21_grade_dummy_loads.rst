@@ -153,6 +153,14 @@ At global routing (0 overflow, setup -2.0 ps, hold +1.3 ps at FF) the latest clo
 The ``ICGx2`` gate then drives both roots over 21.2 fF of wire, at 118.9 ps of slew and 50.5 ps of delay, so the wire the split takes from the root lands on the weaker gate.
 The idea was dropped.
 
+A gate lift judged at global routing
+------------------------------------
+
+A second trial, also in a scratch folder and not committed, hung each of the 253 clock gates whose subtree is two buffer levels deep on the net above its leaf buffer, one level of the main tree earlier.
+At the tree stage setup improved to +3.8 ps (-1.5 ps in this run), but at global routing setup was -8.2 ps at a gate enable (``_77049_/ENA``), the repairs added 2,300 cells (62,518), and the latest clock pin read 406.6 ps with global-route parasitics, 11 ps later than this run, still in lane 1's expander (``g_buffer[16]``, ``g_state[20]``), while the earliest moved from 327.0 to 299.1 ps.
+The gates then load the nets above the leaves, which the tree builder had balanced without them, so the whole level slows.
+The idea was dropped.
+
 What follows
 ------------
 
