@@ -36,6 +36,14 @@ set clock_leaf_sink_limit 40.0
 # two, still at 91 ps of clock slew at global routing.
 set clock_dummy_loads_at_leaf 1
 
+# Route the clock tree's nets on M6 and M7, whose wider wires have less
+# resistance. With the tree on M4 to M7, run 21's latest sinks sat behind a
+# gated subtree root net of 32.6 fF whose stage to its farthest buffer took
+# 73.4 ps at SS, and the insertion delay was 359.7 ps. On the same placement
+# the latest clock pin read 377.5 ps with global-route parasitics against
+# 395.2 ps, with no overflow.
+set clock_layers M6-M7
+
 # Route the timing ECO's nets on the routed block, with the other nets free
 # to move
 set eco_route_mode open
