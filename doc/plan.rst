@@ -657,6 +657,9 @@ The third build (run 21) met the slew limit (43.6 ps at TT) and passed sign-off,
 The latest sinks are lane 1's Keccak state flops behind that root net, whose stage to the farthest buffer takes 73.4 ps at SS.
 The gated subtrees hang two buffer levels below a gate that sits on a leaf of the main tree, so they are the last sinks wherever the gated flops spread widely, as lane 1's expander state does across about 100 um.
 Splitting wide subtree roots in two moves their wire onto the ``ICGx2`` gate and was 34 ps worse at global routing, so the grade keeps one root per gate.
+The grade instead routes its clock nets on M6 and M7 (``clock_layers``), whose wider wires have less resistance than the M4 and M5 wires that the tree's nets took.
+On run 21's placement this moved the latest clock pin from 395.2 to 377.5 ps with global-route parasitics, with no overflow, which at the 35 to 47 ps by which runs 20 and 21 read lower after detailed routing is about 331 to 342 ps.
+The setting has not yet been built through detailed routing.
 
 Release run schedule
 ~~~~~~~~~~~~~~~~~~~~

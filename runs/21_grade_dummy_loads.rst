@@ -161,8 +161,26 @@ At the tree stage setup improved to +3.8 ps (-1.5 ps in this run), but at global
 The gates then load the nets above the leaves, which the tree builder had balanced without them, so the whole level slows.
 The idea was dropped.
 
+Clock nets on M6 and M7
+-----------------------
+
+The flow routes clock nets on M4 to M7, and the global router put most of the tree's nets on M4 and M5, whose wires are the thinnest that a clock net may use.
+A third trial on the same placement routed the clock nets on M6 and M7 only (``clock_layers``), which have wider wires and less resistance per micron.
+The tree stage is unchanged by the setting. At global routing there is no overflow, setup is -2.2 ps and hold +4.7 ps, and the clock reads:
+
+============================ ================= =========
+With global-route parasitics M4 to M7 (run 21) M6 and M7
+============================ ================= =========
+Latest clock pin             395.2 ps          377.5 ps
+Earliest clock pin           327.0 ps          306.7 ps
+============================ ================= =========
+
+The latest sinks are no longer lane 1's state flops but control flops of both lanes (``g_lane[0].u_sampler.limb_done``, ``g_lane[0].u_expander.candidate_valid``).
+Run 20 and run 21 read their final insertion delay 35.5 and 46.7 ps below the global-route estimate, which would put this layout at about 331 to 342 ps.
+The grade takes the setting (commit 5dcd814), so its next build is the fourth.
+
 What follows
 ------------
 
 - The insertion delay stays listed in ``signoff/pending``. This is the third build of the grade that misses the cap, after fixes to three different causes (gate and root apart, leaf buffers far from their flops, dummy loads left behind). The remaining cause is the depth of the gated subtrees below the gates on a leaf of the main tree, across a lane 1 expander whose state flops spread over about 100 um.
-- Commit 0f115a2 needs a release run of all three releases.
+- The grade's clock nets on M6 and M7, judged at global routing only, need a build through detailed routing and sign-off, and then the release run of all three releases.

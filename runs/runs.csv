@@ -34,3 +34,4 @@ release 1.1 and release 1.0 from an empty build folder (one make signoff --relea
 1.2 GHz grade run 21: ECO with healed nets frozen and sign-off,0f115a2,GDS and whole sign-off (SIGNOFF PASS; project clock check FAIL: insertion 359.7 ps at SS; ECO incremental route without fallback),+3.9 (sign-off),0,+3.2 (sign-off),,0,10026,60285,21_grade_dummy_loads.rst
 1.2 GHz grade trial: wide gated subtree roots split in two (not committed),f5ce517 with a trial step,global route (0 overflow; latest clock pin 429.1 ps with global-route parasitics against 395.2 ps),-2.0,-5.4,+1.3,0,,,60338,21_grade_dummy_loads.rst
 1.2 GHz grade trial: deep clock gates hung one level above their leaf (not committed),f5ce517 with a trial step,global route (0 overflow; latest clock pin 406.6 ps with global-route parasitics against 395.2 ps; 2300 more cells),-8.2,-8.2,+9.7,0,,,62518,21_grade_dummy_loads.rst
+1.2 GHz grade trial: clock nets on M6 and M7,5dcd814,global route (0 overflow; latest clock pin 377.5 ps with global-route parasitics against 395.2 ps),-2.2,-3.7,+4.7,0,,,60200,21_grade_dummy_loads.rst
