@@ -32,15 +32,15 @@ Release 2.0
 Release 2.0 is the 1.2 GHz grade of release 1.1: the same function, ports, die, core, pins and pin order, closed with ``clk`` at 833 ps.
 It drops into release 1.1's slot without moving anything, but it is a new layout, built from synthesis, so take every view from release 2.0 and none from release 1.1.
 
-- The LEF is identical to release 1.1's, byte for byte, because the outline, the pins and the whole-outline blockage are the same. Sign-off holds the grade's pins, pin order and outline to release 1.0's power-grid database, whose pins equal release 1.1's final ones (``make check-pins``).
-- The Liberty models are written at 833 ps from the grade's own extraction, and their arcs differ from release 1.1's. In the release run's build (run 20) ``out_valid``'s clock-to-output at the table's smallest load is 397.8 ps at SS and 251.3 ps at FF, and the models' area is 15,528.9 um2.
+- The LEF is identical to release 1.1's, byte for byte (runs 20 and 21), because the outline, the pins and the whole-outline blockage are the same. Sign-off holds the grade's pins, pin order and outline to release 1.0's power-grid database, whose pins equal release 1.1's final ones (``make check-pins``).
+- The Liberty models are written at 833 ps from the grade's own extraction, and their arcs differ from release 1.1's. In the grade's third build (run 21) ``out_valid``'s clock-to-output at the table's smallest load is 405.1 ps at SS and 255.6 ps at FF (397.8 and 251.3 ps in run 20), and the models' area is 15,527.9 um2.
 - The SDC of the views has the 833 ps clock; the port budgets stay in picoseconds (output stream 350 ps, command 450 ps, AXI 550 ps), so the top's neighbours keep their delays.
-- Power in the workload rises with the clock, to 61.3 mW at 833 ps, with each SRAM taken as 3.0 mW; the static drop is 1.97% per rail (run 20).
+- Power in the workload rises with the clock, to 61.4 mW at 833 ps, with each SRAM taken as 3.0 mW; the static drop is 2.04% per rail (run 21).
 - The memory side must deliver the 256 R beats of a released b bank within 400 ns instead of 480 ns for the block to keep its full rate.
 - The scan chains keep their lengths (1,570 or 1,571 flops), but their order is the grade's own, since it was placed anew; take the chain list from release 2.0's ``arbon_ekd_scan_chains.txt``.
 
 ``make views`` builds release 2.0's views into ``build/arbon_ekd_1g2/views``, ``make views-1.1`` release 1.1's into ``build/arbon_ekd_eco/views`` and ``make views-1.0`` release 1.0's into ``build/arbon_ekd/views``.
-The sections below were written for releases 1.0 and 1.1; where a figure of release 2.0 differs, run 20 (``runs/20_release_run.rst``) gives it. Release 2.0 is not signed off yet (hold at ``scan_in[7]``, and clock insertion and slew at nine writer flops), so its views are for planning the top, not for sign-off there.
+The sections below were written for releases 1.0 and 1.1; where a figure of release 2.0 differs, run 21 (``runs/21_grade_dummy_loads.rst``) gives it. Release 2.0 is not signed off yet (its clock insertion delay is 359.7 ps at SS against 350 ps), so its views are for planning the top, not for sign-off there.
 
 Views
 -----
