@@ -3,7 +3,7 @@ Fourth build of the 1.2 GHz grade: clock nets on M6 and M7
 
 This run builds the grade at commit 5dcd814, which differs from run 21's build in one grade setting: the clock tree's nets are routed on M6 and M7 (``clock_layers``) instead of M4 to M7.
 It ran in the development build folder at twelve threads, from synthesis through detailed routing, and the project's clock check was run on the routed layout with the route stage's SPEF.
-The ECO, the final stage and the grade's sign-off had not been run on it when this record was written.
+The ECO and the final stage followed (below); the grade's sign-off has not been run on it.
 
 Cause and fix
 -------------
@@ -51,5 +51,20 @@ The latest sink is now a control flop of lane 0's sampler rather than lane 1's s
 What follows
 ------------
 
-- The ECO, final stage, GDS and sign-off of this build, and the project's scripts on its final layout. The pending insertion row stays until the clock check passes on the final layout.
+- The sign-off of this build and the other project scripts on its final layout, and the hold repair of the scan_in[7] port path.
 - Then the release run of all three releases at the commit that holds the setting.
+
+ECO and final layout
+--------------------
+
+The ECO repaired setup to +20.4 ps at SS (47 cells added, 12 resized) and routed its 115 nets incrementally on the first attempt (14 healed nets frozen, 924 s, 0 violations, no fallback), but left the hold miss at ``scan_in[7]`` at -8.3 ps at FF (-3.3 ps at SS), as the flow times it.
+The project's clock check on the final layout with the flow's SPEF passes:
+
+::
+
+   check_clock: func SS: 12571 sinks, insertion 349.2 ps at g_lane[0].u_sampler.limb_done$_SDFFE_PP0P_/CLK
+   check_clock: func SS: earliest 282.6 ps at u_fetch.limb[2]$_SDFFE_PP0P_/CLK, skew 66.6 ps
+   check_clock: PASS
+
+The insertion delay is inside the cap by 0.8 ps.
+The grade's sign-off and the other project scripts were not run on this layout, and why the ECO's hold repair did not take the port path is not yet known.

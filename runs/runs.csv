@@ -36,3 +36,4 @@ release 1.1 and release 1.0 from an empty build folder (one make signoff --relea
 1.2 GHz grade trial: deep clock gates hung one level above their leaf (not committed),f5ce517 with a trial step,global route (0 overflow; latest clock pin 406.6 ps with global-route parasitics against 395.2 ps; 2300 more cells),-8.2,-8.2,+9.7,0,,,62518,21_grade_dummy_loads.rst
 1.2 GHz grade trial: clock nets on M6 and M7,5dcd814,global route (0 overflow; latest clock pin 377.5 ps with global-route parasitics against 395.2 ps),-2.2,-3.7,+4.7,0,,,60200,21_grade_dummy_loads.rst
 1.2 GHz grade run 22: detailed route with the clock nets on M6 and M7,5dcd814,detailed route (0 violations; project clock check on the routed layout: insertion 346.9 ps at SS; skew 63.7 ps),+2.1,0,-8.5,,0,,60200,22_grade_clock_layers.rst
+1.2 GHz grade run 22: ECO and final layout,5dcd814,final layout (project clock check PASS: insertion 349.2 ps at SS; flow hold -8.3 ps at FF at scan_in[7]; sign-off not run),+20.4,0,-8.3,,0,,60247,22_grade_clock_layers.rst

@@ -64,7 +64,7 @@ Closed:
 - CI runs the grade's early sign-off on its synthesized netlist.
 
 Open:
-- Release 2.0 is not signed off. Its clock insertion delay misses the 350 ps cap after three builds, and `signoff/pending` lists it with its cause: 359.7 ps at SS in run 21 (356.0 ps in run 20, the best). The latest sinks are the flops of lane 1's Keccak state, two buffer levels below their clock gate, where the root buffer of the gated subtree drives eight buffers spread over 55 um of lane 1's expander. The tree builder does not balance through the clock gates. Two trials judged at global routing and dropped (run 21's record): splitting each wide subtree root in two made the latest sink 34 ps later, since the gate itself then drives the wire, and hanging the deep gates one level higher made it 11 ps later. Routing the clock nets on M6 and M7 made it 17.7 ps earlier at global routing, so the grade takes that setting from commit 5dcd814. Its build (run 22, `runs/22_grade_clock_layers.rst`) routed with 0 violations, and the clock check on the routed layout reads 346.9 ps at SS, inside the cap; its ECO, final layout and sign-off are still to be run, so the figures above come from 0f115a2.
+- Release 2.0 is not signed off. In the three builds that were signed off its clock insertion delay missed the 350 ps cap: 359.7 ps at SS in run 21 (356.0 ps in run 20). The latest sinks are the flops of lane 1's Keccak state, two buffer levels below their clock gate, where the root buffer of the gated subtree drives eight buffers spread over 55 um of lane 1's expander. The tree builder does not balance through the clock gates. Two trials judged at global routing and dropped (run 21's record): splitting each wide subtree root in two made the latest sink 34 ps later, since the gate itself then drives the wire, and hanging the deep gates one level higher made it 11 ps later. Routing the clock nets on M6 and M7 made it 17.7 ps earlier at global routing, so the grade takes that setting from commit 5dcd814. Its build (run 22, `runs/22_grade_clock_layers.rst`) meets the cap on its final layout (`scripts/check_clock.tcl`: PASS, 349.2 ps at SS, skew 66.6 ps), but its ECO left a hold miss of -8.3 ps at FF from `scan_in[7]` to chain 7's first flop as the flow times it, now the row in `signoff/pending`. Its sign-off and the other project scripts have not been run, so the figures above come from 0f115a2.
 - Release 2.0's commit 0f115a2 has been built and signed off in a development build only; the release run of all three releases at that commit is still to be run. Releases 1.0 and 1.1 were last rebuilt to their digests at 070838b, and the grade settings added since then are off by default.
 - The ECO's retry on DRT-1231 has not been exercised, and the ECO does not time the block again after a fallback reroute.
 - The release run did not finish in one command: release 1.1's ECO was ended by the machine's memory limit while the grade's sign-off ran beside it, at that commit a build failure stopped `make signoff` before its per-release summary (since 3f9e0c1 the other releases go on and the failed one reports no status), and a second command (`make signoff-1.1 signoff-digests`) finished release 1.1 and the digest comparison. The first command took 5 hours 24 minutes on a machine that routed about 1.7 times slower than run 18's. In that second command (11:49 to 13:38) release 1.1 gave SIGNOFF PASS under the release bars (30 checks, record 16 of 16) with every project script passing, and both status files read 0.
