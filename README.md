@@ -2,7 +2,7 @@
 
 Arbon-EKD is the evaluation-key decompression and tiling block of a CKKS accelerator, one instance ahead of each key-switch inner-product cluster.
 It reads the b half of a key digit over an AXI4 read master, regenerates the mask half from a 256-bit seed with two SHAKE128 expanders and rejection samplers, and delivers (b, mask) coefficient pairs in the inner-product unit's transposed 32x32 tile order, two pairs a cycle.
-It is a flat hard macro, `arbon_ekd`, in ASAP7, with eight `fakeram_256x64` SRAMs as two ping-pong tile buffers, released at 1.0 GHz (releases 1.0 and 1.1), with a 1.2 GHz grade (release 2.0) built three times and not yet signed off, since its clock insertion delay misses the 350 ps cap (356.0 ps at best).
+It is a flat hard macro, `arbon_ekd`, in ASAP7, with eight `fakeram_256x64` SRAMs as two ping-pong tile buffers, released at 1.0 GHz (releases 1.0 and 1.1), with a 1.2 GHz grade (release 2.0) built four times and not yet signed off: the three signed-off builds missed the 350 ps insertion cap, and the fourth meets it but has one hold miss and no sign-off yet.
 
 ![Release 2.0, the 1.2 GHz grade, in its third build (run 21), cells coloured by unit](runs/release_2_0.png)
 
