@@ -26,9 +26,9 @@ if {![info exists scan_enable_free] || !$scan_enable_free} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # The flow leaves scan_en free so that shift paths through the clock gates get
-  # hold repair. It never switches at the functional period: functional mode holds
-  # it low and the shift mode, at 10 ns, times its setup. Its setup at 1 ns would
-  # only size a needless fast tree to 12,800 scan enables.
+  # hold repair, and scan_en's own hold is repaired here. It never switches at the
+  # functional period, and sign-off's shift mode times its setup and hold at 10 ns.
+  # Its setup at 1 ns would only size a needless fast tree to 12,800 scan enables.
   set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -17,14 +17,14 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Hold scan_en high: this mode shifts the chains
-set_case_analysis 1 [get_ports scan_en]
-
 # Port electrical environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Every port has 4 ns of the 10 ns period outside the block
+# Every port has 4 ns of the 10 ns period outside the block. scan_en is timed
+# as data, because it falls after the last shift edge and must reach every
+# scan enable, clock-gate test enable and SRAM enable gate before the capture
+# edge, and rises again before the next shift edge.
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $inputs
