@@ -106,12 +106,15 @@ Order of commands
 
 Packets take effect in the order in which they arrive.
 The block holds two accepted descriptors, the active one and the next, so the next digit follows without a gap.
-When both are held, the first beat of the next packet waits.
+A descriptor is held until it has been read out of the tile buffers, which is when at most two of its beats are left to transfer.
+When both are held, the next descriptor, refused or not, waits in the decoder after its first two beats are taken.
+A configuration or unknown packet behind them is taken as usual.
 
 A configuration packet can be taken while descriptors are active.
-Its beats are held in a staging table, and ``cmd_ready`` stays low from its last beat until every earlier descriptor has been read out of the tile buffers.
+Its beats are held in a staging table, and ``cmd_ready`` stays low from its last beat until every earlier descriptor has been read out of the tile buffers, and rises within three cycles after that.
 The configuration is then applied in one cycle, so no descriptor ever sees a partly loaded table, and every later descriptor uses the new table.
-A refused configuration does not wait, and a refused descriptor takes no slot.
+A refused configuration does not wait, so for a last beat taken at edge k the next beat can be taken at edge k + 4.
+A refused descriptor takes no slot.
 
 Limbs and output order
 ----------------------
@@ -191,7 +194,7 @@ This holds when all 256 R beats of each tile's b data arrive within 480 cycles o
 That is 480 ns in releases 1.0 and 1.1 and 400 ns in release 2.0, whose clock runs at 1.2 GHz, so the memory side must deliver 80 ns sooner for the 1.2 GHz grade to keep its rate.
 Slower delivery slows the stream and loses nothing.
 
-From the transfer of a tile's last b beat to its first ``out_valid`` the block takes at most 5 cycles, when the tile's mask is complete and no other tile is being read at that transfer.
+From the transfer of a tile's last b beat to its first ``out_valid`` the block takes at most 5 cycles when that transfer comes after the last output beat of the tile before it, and 700 cycles or more after both the descriptor's last command beat and the last output beat of the tile two before it, with no beat held by ``out_ready`` in between (the tile's mask is then complete).
 
 ``out_ready`` may be held low for any number of cycles.
 No beat is lost or repeated.
@@ -205,8 +208,10 @@ A shorter pulse is not supported.
 
 From the first edge at which ``rst_n`` is sampled low, ``cmd_ready``, ``axi_arvalid``, ``axi_rready`` and ``out_valid`` are low.
 They stay low until the second edge after the first edge at which ``rst_n`` is sampled high, so the first transfer on any stream can take place at the third edge after reset ends.
+``cmd_ready`` rises at that second edge, so a command beat offered from the end of reset is taken at the third edge.
 ``status_error`` is low from the first edge of reset.
 Reset clears every descriptor, the configuration (the block is unconfigured again), every tile buffer and every burst in flight, and the memory side must drop its own outstanding reads when it sees ``rst_n`` low.
+Reset also drops a packet of which only some beats were taken, so the sender starts again with a first beat, and a refused packet whose flag has not yet risen leaves it low.
 The contents of the modulus table are kept but are unusable until a configuration is applied.
 ``out_ready`` may be at any level during reset.
 

@@ -93,6 +93,7 @@ Edge  Event
 
 That is four cycles against a limit of five, and no stage can be added without using the spare cycle.
 The read word goes from the SRAM through the select straight into the output register.
+At the ports, the mask is complete and the reader idle when the transfer comes after the last output beat of the tile before it, and 700 cycles or more after both the descriptor's last command beat and the last output beat of the tile two before it, with no beat held by ``out_ready`` in between (section Throughput and latency of the interface description).
 
 Output and stall
 ----------------
@@ -365,6 +366,9 @@ table_moduli        out   [47:0][31:0]           Staging moduli
 =================== ===== ====================== ===============================================
 
 Slots are filled in order 0, 1, 0, ... and released in the same order.
+A slot is released as its descriptor's last word leaves the SRAM output for the output or skid register.
+``cmd_ready`` follows the fill of the decoder's two-entry input queue, not the slots, so with both slots full a descriptor's first two beats are taken and its header then waits at the head of the queue (``first_waits``) until a slot is released.
+A configuration or unknown packet that arrives while both slots are full is taken whole, the configuration into the staging table.
 Every consumer starts at slot 0 after reset and steps to the other slot after a slot's last limb.
 A consumer can never reach a slot that still holds an older descriptor, because each descriptor has at least one limb of 64 tiles and no consumer runs more than two tiles and one FIFO ahead of the reader.
 
