@@ -125,7 +125,8 @@ While a unit's internal reset is asserted, every clock-gate enable in it is forc
 The stall registers themselves are cleared by reset.
 
 Every flop becomes a scan flop in the layout, in eight chains of balanced length on ``scan_in`` and ``scan_out``.
-The flow's own constraints leave ``scan_en`` free so that shift paths get hold repair, and the sign-off modes fix it by case analysis.
+The flow's own constraints leave ``scan_en`` free so that shift paths get hold repair.
+Sign-off's functional mode holds it low by case analysis, and its shift mode times it as data, with the mode's 4 ns port budget, into every scan enable, clock-gate test enable and SRAM enable gate.
 
 Size
 ----

@@ -22,7 +22,8 @@ Utilization (taps, SRAMs)       54.4%           58.2%           58.1%
 =============================== =============== =============== ==================
 
 The flow timed the setup of ``scan_en`` at the 1 ns functional period, so the tree from ``scan_en`` to 12,824 scan and test enables took about 385 ps of a 500 ps budget.
-``scan_en`` never switches at that period: functional mode holds it low and the shift mode, at 10 ns, times its setup in sign-off.
+``scan_en`` never switches at that period.
+Functional mode holds it low, and sign-off's shift mode times its setup and hold at 10 ns from commit ef21460 on. Until then the shift mode held it high by case analysis, so no earlier sign-off run timed it.
 The flow's branch of the functional constraints now has ``set_false_path -setup -from scan_en`` with that reason, and keeps its hold.
 The sign-off modes do not read that branch.
 

@@ -91,13 +91,6 @@ read_spef $parasitics
 set ::clock_tree_built 1
 set sdc constraints/arbon_ekd_$mode.sdc
 source $sdc
-
-# Shift holds scan_en at 1, and OpenSTA passes no edge through a clock gate whose
-# test enable is held at 1. Lift that case analysis so the gated sinks keep their
-# arrivals, which do not depend on the enable.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 set_propagated_clock [all_clocks]
 
 # Take the rising-edge arrival at every register and SRAM clock pin, once the

@@ -1,19 +1,20 @@
-# Stall and credit path report
+# Stall, credit and scan enable path report
 
 source flow/settings.tcl
 set database [expr {[info exists ::env(PATHS_DB)] ? $::env(PATHS_DB) : "$build_dir/6_final.odb"}]
 set parasitics_dir [expr {[info exists ::env(PATHS_PARASITICS)] ? $::env(PATHS_PARASITICS) :
   "[file dirname $build_dir]/signoff/$design/parasitics"}]
 set reports_dir [expr {[info exists ::env(PATHS_REPORTS)] ? $::env(PATHS_REPORTS) : "$build_dir/reports"}]
-set checks {ss setup ff hold}
+set shift_sdc [expr {[info exists ::env(PATHS_SHIFT_SDC)] ? $::env(PATHS_SHIFT_SDC) : "constraints/arbon_ekd_shift.sdc"}]
+set sessions {func ss func ff shift ss shift ff}
 
-# Run setup at SS and hold at FF, each in a session that holds its own corner
+# Run each mode and corner in a session that holds its own corner
 if {![info exists ::env(PATHS_CORNER)]} {
   set failures 0
-  foreach {corner check} $checks {
-    puts "report_paths: $check at [string toupper $corner]"
-    set status [catch {exec env PATHS_CORNER=$corner VIEW_CORNER=$corner PATHS_DB=$database \
-      PATHS_PARASITICS=$parasitics_dir PATHS_REPORTS=$reports_dir \
+  foreach {mode corner} $sessions {
+    puts "report_paths: $mode mode at [string toupper $corner]"
+    set status [catch {exec env PATHS_MODE=$mode PATHS_CORNER=$corner VIEW_CORNER=$corner PATHS_DB=$database \
+      PATHS_PARASITICS=$parasitics_dir PATHS_REPORTS=$reports_dir PATHS_SHIFT_SDC=$shift_sdc \
       openroad -no_init -no_splash -exit scripts/report_paths.tcl 2>@1} output]
     foreach line [split $output \n] {
       if {[string match "report_paths:*" $line] || [regexp {^Error|\[ERROR} $line]} {
@@ -25,14 +26,21 @@ if {![info exists ::env(PATHS_CORNER)]} {
     }
   }
   if {$failures > 0} {
-    puts "report_paths: FAIL in $failures of [expr {[llength $checks] / 2}] corners"
+    puts "report_paths: FAIL in $failures of [expr {[llength $sessions] / 2}] sessions"
     exit 1
   }
   puts "report_paths: PASS"
   exit 0
 }
+proc section {report title} {
+  set channel [open $report a]
+  puts $channel "== $title"
+  close $channel
+}
+
+set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
-set check [dict get $checks $corner]
+set check [dict get {ss setup ff hold} $corner]
 set delay [expr {$check eq "setup" ? "max" : "min"}]
 set label "[string toupper $corner], $check"
 
@@ -47,8 +55,56 @@ if {![file exists $spef]} {
 read_db $database
 read_spef $spef
 set ::clock_tree_built 1
-source constraints/arbon_ekd_func.sdc
+if {$mode eq "shift"} {
+  puts "report_paths: reading $shift_sdc"
+  source $shift_sdc
+} else {
+  source constraints/arbon_ekd_func.sdc
+}
 set_propagated_clock [all_clocks]
+file mkdir $reports_dir
+
+# In shift mode, time scan_en into each kind of load, setup and hold
+if {$mode eq "shift"} {
+  set scan_enable [get_ports scan_en]
+  set kinds [list \
+    "scan flop SE" [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"] \
+    "clock-gate SE" [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"] \
+    "SRAM ce_in" [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"] -filter "lib_pin_name == ce_in"]]
+  set report $reports_dir/paths_shift_$corner.txt
+  set handle [open $report w]
+  puts $handle "scan_en paths, setup and hold at [string toupper $corner], shift mode with propagated clock, from $database and $spef"
+  puts $handle ""
+  close $handle
+  set failures 0
+  foreach {kind pins} $kinds {
+    if {[llength $pins] == 0} {
+      puts "report_paths: FAIL no $kind pin in the layout"
+      incr failures
+      continue
+    }
+    foreach path_delay {max min} {
+      set name [expr {$path_delay eq "max" ? "setup" : "hold"}]
+      set path [find_timing_paths -path_delay $path_delay -from $scan_enable -to $pins]
+      if {[llength $path] == 0} {
+        puts "report_paths: FAIL no $name path from scan_en to the [llength $pins] $kind pins at [string toupper $corner]"
+        incr failures
+        continue
+      }
+      set slack [get_property [lindex $path 0] slack]
+      puts [format "report_paths: scan_en to %d %s pins, %s slack %.1f ps at %s" \
+        [llength $pins] $kind $name $slack [string toupper $corner]]
+      section $report "scan_en to $kind pins, $name at [string toupper $corner]"
+      report_checks -path_delay $path_delay -from $scan_enable -to $pins -fields {fanout slew} >> $report
+      if {$slack < 0} {
+        puts "report_paths: FAIL scan_en misses its $name check into the $kind pins at [string toupper $corner]"
+        incr failures
+      }
+    }
+  }
+  puts "report_paths: wrote $report"
+  exit [expr {$failures > 0}]
+}
 
 # Collect the start and end points by register name
 proc registers {pattern} {
@@ -68,17 +124,11 @@ set credit_inputs [get_pins -of_objects $credits -filter "lib_pin_name == D"]
 set out_register [registers {u_out.out_data*}]
 
 # Report each path group
-file mkdir $reports_dir
 set report $reports_dir/paths_$corner.txt
 set handle [open $report w]
 puts $handle "Stall and credit paths, $check at [string toupper $corner], func mode with propagated clock, from $database and $spef"
 puts $handle ""
 close $handle
-proc section {report title} {
-  set channel [open $report a]
-  puts $channel "== $title"
-  close $channel
-}
 section $report "stall registers to every clock-gate enable ($label)"
 report_checks -path_delay $delay -from $stall -to $stall_gates -format end -group_path_count 5 >> $report
 section $report "worst stall path in full"
