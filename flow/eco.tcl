@@ -288,8 +288,10 @@ proc split_ends {net steps} {
 
 # Extend each split end of a wire by 1 nm into the other piece, and return
 # the steps with healed or unhealed, or the steps unchanged with none. An
-# extension that would widen the metal is not made.
-proc heal_split_ends {net steps} {
+# extension that would widen the metal is not made. Release 1.1's ECO reads
+# this file's procs after its own, so this one must not take the name of its
+# heal_split_ends.
+proc heal_own_pin_ends {net steps} {
   set splits [split_ends $net $steps]
   if {[llength $splits] == 0} {
     return [list $steps none]
@@ -697,7 +699,7 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
       if {[lsearch -index 0 $steps other] >= 0} {
         continue
       }
-      lassign [heal_split_ends $net $steps] steps status
+      lassign [heal_own_pin_ends $net $steps] steps status
       if {[string match healed* $status]} {
         write_wire $net $steps FIXED
         set checksum_frozen($name) [wire_checksum $net]
@@ -779,7 +781,7 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
         lappend left $name
         continue
       }
-      lassign [heal_split_ends $net $steps] steps status
+      lassign [heal_own_pin_ends $net $steps] steps status
       if {[string match healed* $status]} {
         lappend healed "$name [lindex $status 1]"
       } elseif {$status eq "unhealed"} {
