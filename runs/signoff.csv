@@ -5,13 +5,13 @@ arbon_ekd,cell_area_um2,9978.51
 arbon_ekd,core_area_um2,25404.6
 arbon_ekd,die_area_um2,26828.8
 arbon_ekd,excepted_endpoints,0
-arbon_ekd,exceptions,2
+arbon_ekd,exceptions,1
 arbon_ekd,hold_slack_ns,0.009041
 arbon_ekd,period_ns,1
 arbon_ekd,power_mw,51.0801
 arbon_ekd,setup_slack_ns,0.082369
 arbon_ekd,synth_cells,55243
-arbon_ekd,timed_endpoints,52312
+arbon_ekd,timed_endpoints,65144
 arbon_ekd,wire_length_um,575624
 arbon_ekd_1g2,bench_limb_cycles,32768
 arbon_ekd_1g2,bench_tile_latency_cycles,4
@@ -33,11 +33,11 @@ arbon_ekd_eco,cell_area_um2,9978.64
 arbon_ekd_eco,core_area_um2,25404.6
 arbon_ekd_eco,die_area_um2,26828.8
 arbon_ekd_eco,excepted_endpoints,0
-arbon_ekd_eco,exceptions,2
+arbon_ekd_eco,exceptions,1
 arbon_ekd_eco,hold_slack_ns,0.009041
 arbon_ekd_eco,period_ns,1
 arbon_ekd_eco,power_mw,51.0801
 arbon_ekd_eco,setup_slack_ns,0.082344
 arbon_ekd_eco,synth_cells,55259
-arbon_ekd_eco,timed_endpoints,52312
+arbon_ekd_eco,timed_endpoints,65144
 arbon_ekd_eco,wire_length_um,575646
