@@ -53,7 +53,7 @@ Runs named ``test=...`` are runs of the top-level testbench, listed in ``design.
      - With ``scan_en`` held at 1 in the flow, the clock gates pass no edge in the timer, so shift-mode hold is never repaired.
      - serious
      - The flow's constraints leave ``scan_en`` free with an input delay. Sign-off's functional mode holds it low by case analysis, and its shift mode times it as data.
-     - Sign-off timing in ``shift`` at FF (+9.0 ps hold) and the scan shift simulation through all eight chains (run 12)
+     - Sign-off timing in ``shift`` at FF (+9.0 ps hold) and the scan shift simulation through all eight chains (run 12); sign-off's shift mode with ``scan_en`` timed, and ``scripts/report_paths.tcl`` from ``scan_en`` into every scan enable, clock-gate test enable and SRAM enable (+25.8 ps hold at FF, run 23)
    * - DR-9
      - The throughput condition gave AXI latency only; R beats at one every two cycles stretch a refill past the slack.
      - minor

@@ -35,12 +35,12 @@ It drops into release 1.1's slot without moving anything, but it is a new layout
 - The LEF is identical to release 1.1's, byte for byte (runs 20 and 21), because the outline, the pins and the whole-outline blockage are the same. Sign-off holds the grade's pins, pin order and outline to release 1.0's power-grid database, whose pins equal release 1.1's final ones (``make check-pins``).
 - The Liberty models are written at 833 ps from the grade's own extraction, and their arcs differ from release 1.1's. In the grade's third build (run 21) ``out_valid``'s clock-to-output at the table's smallest load is 405.1 ps at SS and 255.6 ps at FF (397.8 and 251.3 ps in run 20), and the models' area is 15,527.9 um2.
 - The SDC of the views has the 833 ps clock; the port budgets stay in picoseconds (output stream 350 ps, command 450 ps, AXI 550 ps), so the top's neighbours keep their delays.
-- Power in the workload rises with the clock, to 61.4 mW at 833 ps, with each SRAM taken as 3.0 mW; the static drop is 2.04% per rail (run 21).
+- Power in the workload rises with the clock, to 61.3 mW at 833 ps, with each SRAM taken as 3.0 mW; the static drop is 2.04% per rail (run 23).
 - The memory side must deliver the 256 R beats of a released b bank within 400 ns instead of 480 ns for the block to keep its full rate.
 - The scan chains keep their lengths (1,570 or 1,571 flops), but their order is the grade's own, since it was placed anew; take the chain list from release 2.0's ``arbon_ekd_scan_chains.txt``.
 
 ``make views`` builds release 2.0's views into ``build/arbon_ekd_1g2/views``, ``make views-1.1`` release 1.1's into ``build/arbon_ekd_eco/views`` and ``make views-1.0`` release 1.0's into ``build/arbon_ekd/views``.
-The sections below were written for releases 1.0 and 1.1; where a figure of release 2.0 differs, run 21 (``runs/21_grade_dummy_loads.rst``) gives it. Release 2.0 is not signed off yet (its clock insertion delay is 359.7 ps at SS against 350 ps), so its views are for planning the top, not for sign-off there.
+The sections below were written for releases 1.0 and 1.1; where a figure of release 2.0 differs, run 23 (``runs/23_scan_enable_signoff.rst``) gives it for the grade's fourth layout, and the model figures in the list above come from its third (run 21). Release 2.0 is not signed off yet (hold misses by 4.8 ps at FF from ``scan_in[7]``), so its views are for planning the top, not for sign-off there.
 
 Views
 -----
@@ -382,9 +382,20 @@ Chain   Input         Output         Flops  Inverts
 7       scan_in[7]    scan_out[7]    1,571  Yes
 ======= ============= ============== ====== =========
 
-In the shift mode every port has 4 ns of the 10 ns period outside the block.
-Sign-off timed that mode on the flat block in run 12 with 5,655.5 ps of setup slack at SS and 9.0 ps of hold slack at FF.
-The models do not cover it, so time the shift paths at the top with the block's netlist and SPEF, or with your own budget for ``scan_en``, ``scan_in`` and ``scan_out``.
+In the shift mode every port has 4 ns of the 10 ns period outside the block, counted from the mean clock arrival.
+``scan_en`` is timed there as data, so that it can fall after the last shift edge and rise before the next one, and reach every scan enable, clock-gate test enable and SRAM enable gate in time.
+Sign-off timed that mode on the flat block in run 23 with 3,387.7 ps of setup slack at SS and 9.0 ps of hold slack at FF.
+From ``scan_en`` alone, on release 1.1's layout of run 23 (``scripts/report_paths.tcl``, ``runs/paths_shift_ss.txt`` and ``runs/paths_shift_ff.txt``):
+
+=========================== ============== ============== ============== ==============
+``scan_en`` to              Setup at SS    Hold at SS     Setup at FF    Hold at FF
+=========================== ============== ============== ============== ==============
+12,563 scan flop SE pins    +3,439.0 ps    +64.4 ps       +4,450.7 ps    +25.8 ps
+261 clock-gate SE pins      +3,387.7 ps    +423.2 ps      +4,419.1 ps    +255.3 ps
+8 SRAM ``ce_in`` pins       +4,086.1 ps    +652.8 ps      +4,754.3 ps    +383.5 ps
+=========================== ============== ============== ============== ==============
+
+The models do not cover the shift mode, so time the shift paths at the top with the block's netlist and SPEF, or with your own budget for ``scan_en``, ``scan_in`` and ``scan_out`` inside the 4 ns above.
 
 Power
 -----

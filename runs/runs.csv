@@ -37,3 +37,6 @@ release 1.1 and release 1.0 from an empty build folder (one make signoff --relea
 1.2 GHz grade trial: clock nets on M6 and M7,5dcd814,global route (0 overflow; latest clock pin 377.5 ps with global-route parasitics against 395.2 ps),-2.2,-3.7,+4.7,0,,,60200,21_grade_dummy_loads.rst
 1.2 GHz grade run 22: detailed route with the clock nets on M6 and M7,5dcd814,detailed route (0 violations; project clock check on the routed layout: insertion 346.9 ps at SS; skew 63.7 ps),+2.1,0,-8.5,,0,,60200,22_grade_clock_layers.rst
 1.2 GHz grade run 22: ECO and final layout,5dcd814,final layout (project clock check PASS: insertion 349.2 ps at SS; flow hold -8.3 ps at FF at scan_in[7]; sign-off not run),+20.4,0,-8.3,,0,,60247,22_grade_clock_layers.rst
+"run 23: release 1.0 from an empty build folder, scan_en timed in the shift mode",f49dab7,GDS and whole sign-off --release (SIGNOFF PASS after the record of exceptions and timed endpoints was renewed; DEF and netlist digests equal to run 18's),+82.4 (sign-off),0,+9.0 (sign-off),0,0,9979,60097,23_scan_enable_signoff.rst
+"run 23: release 1.1's ECO on it, scan_en timed in the shift mode",f49dab7,whole sign-off --release (SIGNOFF PASS; DEF and netlist digests equal to run 18's; the ECO first stopped on a procedure name that the grade's ECO had taken),+82.3 (sign-off),0,+9.0 (sign-off),,0,9979,60099,23_scan_enable_signoff.rst
+"run 23: the 1.2 GHz grade, run 22's layout rebuilt, scan_en timed in the shift mode",f49dab7,whole sign-off with --record (SIGNOFF OPEN: hold -4.8 ps at FF from scan_in[7]; project scripts PASS with insertion 349.2 ps at SS),+19.9 (sign-off),0,-4.8 (sign-off),0,0,10026,60247,23_scan_enable_signoff.rst

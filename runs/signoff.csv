@@ -15,18 +15,18 @@ arbon_ekd,timed_endpoints,65144
 arbon_ekd,wire_length_um,575624
 arbon_ekd_1g2,bench_limb_cycles,32768
 arbon_ekd_1g2,bench_tile_latency_cycles,4
-arbon_ekd_1g2,cell_area_um2,10022
+arbon_ekd_1g2,cell_area_um2,10025.9
 arbon_ekd_1g2,core_area_um2,25404.6
 arbon_ekd_1g2,die_area_um2,26828.8
 arbon_ekd_1g2,excepted_endpoints,0
-arbon_ekd_1g2,exceptions,2
-arbon_ekd_1g2,hold_slack_ns,0.007789
+arbon_ekd_1g2,exceptions,1
+arbon_ekd_1g2,hold_slack_ns,-0.004774
 arbon_ekd_1g2,period_ns,0.833
-arbon_ekd_1g2,power_mw,61.2978
-arbon_ekd_1g2,setup_slack_ns,0.016195
+arbon_ekd_1g2,power_mw,61.2619
+arbon_ekd_1g2,setup_slack_ns,0.019912
 arbon_ekd_1g2,synth_cells,55258
-arbon_ekd_1g2,timed_endpoints,52312
-arbon_ekd_1g2,wire_length_um,578218
+arbon_ekd_1g2,timed_endpoints,65144
+arbon_ekd_1g2,wire_length_um,582156
 arbon_ekd_eco,bench_limb_cycles,32768
 arbon_ekd_eco,bench_tile_latency_cycles,4
 arbon_ekd_eco,cell_area_um2,9978.64

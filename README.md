@@ -2,17 +2,17 @@
 
 Arbon-EKD is the evaluation-key decompression and tiling block of a CKKS accelerator, one instance ahead of each key-switch inner-product cluster.
 It reads the b half of a key digit over an AXI4 read master, regenerates the mask half from a 256-bit seed with two SHAKE128 expanders and rejection samplers, and delivers (b, mask) coefficient pairs in the inner-product unit's transposed 32x32 tile order, two pairs a cycle.
-It is a flat hard macro, `arbon_ekd`, in ASAP7, with eight `fakeram_256x64` SRAMs as two ping-pong tile buffers, released at 1.0 GHz (releases 1.0 and 1.1), with a 1.2 GHz grade (release 2.0) built four times and not yet signed off: the three signed-off builds missed the 350 ps insertion cap, and the fourth meets it but has one hold miss and no sign-off yet.
+It is a flat hard macro, `arbon_ekd`, in ASAP7, with eight `fakeram_256x64` SRAMs as two ping-pong tile buffers, released at 1.0 GHz (releases 1.0 and 1.1), with a 1.2 GHz grade (release 2.0) that is not yet signed off: its fourth build meets every target but one hold path from a scan input.
 
-![Release 2.0, the 1.2 GHz grade, in its third build (run 21), cells coloured by unit](runs/release_2_0.png)
+![Release 2.0, the 1.2 GHz grade, in its fourth build (runs 22 and 23), cells coloured by unit](runs/release_2_0.png)
 
 ## Releases
 
 | Release | What it is | Built by | Signed off |
 |---|---|---|---|
-| 2.0 | The 1.2 GHz grade of release 1.1: the same function, die, core, pins and pin order, built from synthesis at 833 ps (`flow/grade_1g2.tcl`, `grade/`) | `make grade-gds` in `build/arbon_ekd_1g2` | **Not signed off.** Its third build (run 21, development build of commit 0f115a2) gave SIGNOFF PASS (30 checks, record 16 of 16, a plain run since one row is pending), but the project's clock check finds the insertion delay at 359.7 ps at SS against 350 ps. The best insertion so far is 356.0 ps (run 20), whose release-run sign-off failed on hold and clock-pin slew |
-| 1.1 | Release 1.0 with one functional ECO: `status_error` also rises on an R beat with SLVERR or DECERR (`eco/`) | `make eco-layout eco-gds` in `build/arbon_ekd_eco`, from release 1.0's final database | SIGNOFF PASS under the release bars (run 18, commit cd8730d; again in run 20 at 070838b, resumed after a memory kill) |
-| 1.0 | The first release at 1.0 GHz | `make gds` in `build/arbon_ekd` | SIGNOFF PASS under the release bars (runs 16, 18 and 20) |
+| 2.0 | The 1.2 GHz grade of release 1.1: the same function, die, core, pins and pin order, built from synthesis at 833 ps (`flow/grade_1g2.tcl`, `grade/`) | `make grade-gds` in `build/arbon_ekd_1g2` | **Not signed off.** Its fourth build (run 22's settings, rebuilt in run 23 at commit f49dab7) gave SIGNOFF OPEN in a plain run with `--record`: every check passes but hold, which misses by 4.8 ps at FF on one scan input path (the row in `signoff/pending`). Every project script passes on it, the clock check at 349.2 ps of insertion at SS |
+| 1.1 | Release 1.0 with one functional ECO: `status_error` also rises on an R beat with SLVERR or DECERR (`eco/`) | `make eco-layout eco-gds` in `build/arbon_ekd_eco`, from release 1.0's final database | SIGNOFF PASS under the release bars with `scan_en` timed in the shift mode (run 23, development build of commit f49dab7, record f03bacb); before that in runs 18 and 20 |
+| 1.0 | The first release at 1.0 GHz | `make gds` in `build/arbon_ekd` | SIGNOFF PASS under the release bars with `scan_en` timed in the shift mode (run 23, development build of commit f49dab7, record f03bacb); before that in runs 16, 18 and 20 |
 
 Release 2.0 is a drop-in replacement for release 1.1 at the top level: its LEF is identical to release 1.1's, and sign-off holds its pins, pin order and outline to release 1.0's power-grid database, whose pins equal release 1.1's final ones.
 Its timing models, SDC, power and scan chain list are its own (`doc/integration.rst`, section Release 2.0).
@@ -20,32 +20,34 @@ Its RTL is release 1.1's with one patch (`grade/rtl.patch`) that takes the head'
 
 Releases 1.0 and 1.1 stay buildable bit for bit.
 The flow takes the grade's settings only when `FLOW_GRADE` names them, and `make signoff` compares the final DEF and netlist of both releases with the digests in `signoff/release_digests.txt` and fails on a difference.
-In the release run at commit 070838b (run 20), which has every grade setting, both releases rebuilt from an empty build folder to their committed digests (`check_digests: PASS`), and release 1.0's power-grid database and release 1.1's final one hold the same 430 pin shapes, die and core (`compare_pins: PASS`). Release 1.1's ECO there was resumed by a second command after the machine's memory limit ended it.
+In run 23, on a new machine and from an empty build folder, both releases rebuilt to their committed digests at commit f49dab7 (the digests were compared by hand with `sha256sum`, not by `make signoff`). That rebuild first stopped in release 1.1's ECO, because a procedure that the grade's ECO had added under the same name replaced release 1.1's own. Commit f49dab7 renamed it (`runs/23_scan_enable_signoff.rst`).
 
 ## Targets and results
 
-Release 2.0's figures come from its third build, the development build of commit 0f115a2 (run 21, `runs/21_grade_dummy_loads.rst`): `signoff run signoff/arbon_ekd_1g2.toml` and the project's scripts on the grade's layout. That commit has not yet been through a release run. Its sign-off configuration was recorded with `--record` on run 19's development build (`runs/signoff.csv`). Releases 1.1 and 1.0's figures come from run 18 at commit cd8730d, and release 1.0's layout of run 20 has the same digests.
-The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `runs/release_2_0_paths_ff.txt` (stall path and credit loop), `runs/release_2_0_clock_latency.txt` (clock latency and skew at each corner and mode) and `runs/release_2_0_signoff_excerpt.txt` (the verdict), all from run 21; those of release 1.1 are `runs/paths_ss.txt`, `runs/paths_ff.txt`, `runs/clock_latency.txt` and `runs/signoff_excerpt.txt`.
+All figures come from run 23 (`runs/23_scan_enable_signoff.rst`), the development build of commit f49dab7 from an empty folder: `signoff run` with each release's configuration (`--release` for releases 1.0 and 1.1, a plain run with `--record` for the grade) and the project's scripts on each layout. Release 2.0's layout is that of run 22 (`runs/22_grade_clock_layers.rst`), rebuilt. No release run of all three releases from a fresh clone has been made at this commit.
+The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `runs/release_2_0_paths_ff.txt` (stall path and credit loop), `runs/release_2_0_paths_shift_ss.txt` and `runs/release_2_0_paths_shift_ff.txt` (`scan_en` in the shift mode), `runs/release_2_0_clock_latency.txt` (clock latency and skew at each corner and mode) and `runs/release_2_0_signoff_excerpt.txt` (the verdict); those of release 1.1 are `runs/paths_ss.txt`, `runs/paths_ff.txt` and `runs/clock_latency.txt` (run 18, whose layout has the same digests), `runs/paths_shift_ss.txt`, `runs/paths_shift_ff.txt` and `runs/signoff_excerpt.txt` (run 23).
 
 | Target | Specification | Release 2.0 | Release 1.1 | Release 1.0 | Check |
 |---|---|---|---|---|---|
 | Clock | 1.0 GHz; 1.2 GHz for the grade | 833 ps | 1,000 ps | 1,000 ps | sign-off sdc and goals |
 | Limb time | at most 32,800 cycles | 32,768 | 32,768 | 32,768 | sign-off bench, `test=workload` |
 | Tile latency | at most 5 cycles | 4 | 4 | 4 | sign-off bench, `test=latency` |
-| Setup at SS, 5% OCV, 30 ps | no negative slack | +3.9 ps | +82.3 ps | +82.4 ps | sign-off slack |
-| Hold at FF, 8 ps, func and shift | no negative slack | +3.2 ps | +9.0 ps | +9.0 ps | sign-off slack |
-| Clock insertion delay at SS | at most 350 ps | **359.7 ps (missed; 356.0 ps in run 20)** | 341.9 ps | 341.9 ps | `scripts/check_clock.tcl` |
-| Clock skew at SS | at most 80 ps | 68.9 ps | 54.8 ps | 54.9 ps | `scripts/check_clock.tcl` |
-| Clock-pin slew at TT | at most 60 ps | 43.6 ps | 49.3 ps | 49.3 ps | sign-off clocks |
-| Stall path and credit loop | one cycle, no exception | +217.8 and +436.4 ps setup at SS, +91.9 and +34.3 ps hold at FF | +414.5 and +602.0 ps setup, +82.9 and +32.9 ps hold | the same | `scripts/report_paths.tcl` |
+| Setup at SS, 5% OCV, 30 ps | no negative slack | +19.9 ps | +82.3 ps | +82.4 ps | sign-off slack |
+| Hold at FF, 8 ps, func and shift | no negative slack | **-4.8 ps (missed, `scan_in[7]`)** | +9.0 ps | +9.0 ps | sign-off slack |
+| Shift mode at 100 MHz, `scan_en` timed as data | no negative slack | +3,335.8 ps setup at SS, hold as above | +3,387.7 ps setup at SS, +9.0 ps hold at FF | +3,387.7 ps setup at SS, +9.0 ps hold at FF | sign-off slack |
+| `scan_en` to scan, clock-gate and SRAM enables | no negative slack | +3,335.8 ps setup at SS, +36.0 ps hold at FF | +3,387.7 ps setup at SS, +25.8 ps hold at FF | the same | `scripts/report_paths.tcl` |
+| Clock insertion delay at SS | at most 350 ps | 349.2 ps | 341.9 ps | 341.9 ps | `scripts/check_clock.tcl` |
+| Clock skew at SS | at most 80 ps | 66.6 ps | 54.9 ps | 54.9 ps | `scripts/check_clock.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 45.0 ps | 49.3 ps | 49.3 ps | sign-off clocks |
+| Stall path and credit loop | one cycle, no exception | +209.5 and +439.4 ps setup at SS, +89.0 and +35.3 ps hold at FF | +414.5 and +602.0 ps setup, +82.9 and +32.9 ps hold | the same | `scripts/report_paths.tcl` |
 | Static IR drop | at most 3% per rail | 2.04% | 1.58% | 1.58% | sign-off ir |
 | SLVT share | at most 28% of cells | 5.2% | 5.2% | 5.2% | `scripts/check_vt.tcl` |
 | Outline | 1.5:1 at 54% starting utilization; die 26,400 to 27,200 um2 | release 1.1's: 195.21 x 130.14 um core, 53.9% at the start; die 26,829 um2 | the same | the same | `scripts/check_floorplan.tcl`, sign-off goals and frozen |
-| Placed cells | about 50,000 (the specification's estimate; the plan's measured size is 60,097) | 60,285 | 60,099 | 60,097 | sign-off placement |
+| Placed cells | about 50,000 (the specification's estimate; the plan's measured size is 60,097) | 60,247 | 60,099 | 60,097 | sign-off placement |
 | Slew, capacitance, fanout | Liberty limits | no violation | no violation | no violation | sign-off electrical |
 | DRC and LVS | no class of error beyond a stock block's | none beyond the stock rules, LVS pass | the same | the same | sign-off drc, lvs |
-| Coverage and mutants | 90%, and 85% and 70% caught | 100% lines and branches, 93.3% and 100% (survivors 23 and 29) | 100%, 96.7% and 100% | 100%, 96.7% and 100% | sign-off coverage, mutants |
-| Power in the workload | each SRAM at 2.5 mW (3.0 mW at 1.2 GHz) | 61.4 mW, 24.1 mW in the SRAMs | 51.1 mW | 51.1 mW | sign-off power |
+| Coverage and mutants | 90%, and 85% and 70% caught | 100%, 93.3% and 100% (survivors 23 and 29) | 100%, 93.3% and 100% (survivors 23 and 29) | 100%, 93.3% and 100% (survivors 23 and 29) | sign-off coverage, mutants |
+| Power in the workload | each SRAM at 2.5 mW (3.0 mW at 1.2 GHz) | 61.3 mW, 24.1 mW in the SRAMs | 51.1 mW | 51.1 mW | sign-off power |
 
 The SRAM's Liberty view is typical-only, so the power, IR drop and SRAM path timing rest on an abstract model and are estimates.
 The mutant draws hold two candidates for survivors (23 and 29), both proven equivalent by `make formal` and `make eco-formal`; sign-off replaces one when its own proof settles it in time, so a run shows one or two. They sit in the expander and the writer, which the grade's patch leaves as they are; the proofs were not run again on the grade's copy.
@@ -55,22 +57,21 @@ The mutant draws hold two candidates for survivors (23 and 29), both proven equi
 Closed:
 - The port specification and plan (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model (`model/`), the RTL at two expanders and the self-checking testbench of twelve runs, which is locked for the grade.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis through scan insertion, clock tree, routing, a post-route timing ECO, fill and GDS, with the hand-off views (`make views`).
-- Release 1.0 and release 1.1 signed off together under the release bars by one `make signoff` from an empty build folder at cd8730d (run 18), with every project script passing on both layouts.
-- Release 1.0 signed off again in the release run of all three releases at 070838b (run 20), from an empty build folder: SIGNOFF PASS under the release bars (29 checks, record 16 of 16), every project script passing, and its final DEF and netlist equal to the committed digests. Release 1.1 in the same run rebuilt to its committed digests and gave SIGNOFF PASS under the release bars (30 checks, record 16 of 16), after a second command resumed its ECO.
+- `scan_en` is timed at sign-off: the shift mode times it as data with the mode's 4 ns port budget, and `scripts/report_paths.tcl` reports its worst setup and hold path into the scan enables, clock-gate test enables and SRAM enables at SS and FF, and fails when a kind has no path or a negative slack (seen to fail with the earlier shift constraints, which held `scan_en` at 1, run 23).
+- Releases 1.0 and 1.1 signed off again with those constraints in run 23, at commit f49dab7 with the record of f03bacb: release 1.0 SIGNOFF PASS under the release bars (29 checks, record 16 of 16) and release 1.1 SIGNOFF PASS under the release bars (30 checks, record 16 of 16), every project script passing on both layouts, and both layouts rebuilt from an empty folder to their committed digests. Before these constraints they were signed off in runs 16, 18 and 20.
 - Release 2.0's plan: release 1.1 timed at 833 ps (121 failing endpoints, -84.7 ps, -2,346 ps) with every failing endpoint classified, and the cause and fix of each class (`doc/plan.rst`, section 1.2 GHz grade).
-- Release 2.0's builds: three builds from synthesis at 833 ps in release 1.1's outline, with setup and hold closed before detailed routing: run 19; run 20, with each gated subtree's root buffer kept beside its clock gate, which took lane 0's sampler entries from 364.3 to 340.2 ps; and run 21, with the 15 um leaf limit, a copy of the leaf buffer for far loads and the tree builder's dummy loads placed beside their leaf, which took the clock-pin slew from 93.2 to 43.6 ps at TT. In run 21 the ECO's incremental route reached 0 violations without a fallback, and the grade's sign-off passed every check (SIGNOFF PASS, 30 checks, record 16 of 16) with every project script passing except the clock check.
-- Release 2.0's sign-off configuration (`signoff/arbon_ekd_1g2.toml`) with its period goal, its SRAM power and its `[frozen]` table of pins, pin order and outline, recorded with `--record`, and SIGNOFF PASS under the release bars (`--release`, 30 checks, record 16 of 16) on run 19's development build.
+- Release 2.0's builds: four builds from synthesis at 833 ps in release 1.1's outline, with setup and hold closed before detailed routing (runs 19 to 22). The fourth, with the clock nets on M6 and M7, meets the clock insertion cap (349.2 ps at SS), and its ECO's incremental route reached 0 violations without a fallback.
+- Release 2.0's sign-off configuration (`signoff/arbon_ekd_1g2.toml`) with its period goal, its SRAM power and its `[frozen]` table of pins, pin order and outline, recorded with `--record` on run 22's layout in run 23.
 - The digest comparison of releases 1.0 and 1.1 in `make signoff`, seen to fail on a netlist with one changed line, and the pin comparison behind the grade's `[frozen]` start, seen to fail on the floorplan database, which has no supply pins yet (the commands of `make check-digests-fault` and `make check-pins-fault`, run by hand on the development build, run 19).
 - CI runs the grade's early sign-off on its synthesized netlist.
 
 Open:
-- Release 2.0 is not signed off. In the three builds that were signed off its clock insertion delay missed the 350 ps cap: 359.7 ps at SS in run 21 (356.0 ps in run 20). The latest sinks are the flops of lane 1's Keccak state, two buffer levels below their clock gate, where the root buffer of the gated subtree drives eight buffers spread over 55 um of lane 1's expander. The tree builder does not balance through the clock gates. Two trials judged at global routing and dropped (run 21's record): splitting each wide subtree root in two made the latest sink 34 ps later, since the gate itself then drives the wire, and hanging the deep gates one level higher made it 11 ps later. Routing the clock nets on M6 and M7 made it 17.7 ps earlier at global routing, so the grade takes that setting from commit 5dcd814. Its build (run 22, `runs/22_grade_clock_layers.rst`) meets the cap on its final layout (`scripts/check_clock.tcl`: PASS, 349.2 ps at SS, skew 66.6 ps), but its ECO left a hold miss of -8.3 ps at FF from `scan_in[7]` to chain 7's first flop as the flow times it, now the row in `signoff/pending`. Its sign-off and the other project scripts have not been run, so the figures above come from 0f115a2.
-- Release 2.0's commit 0f115a2 has been built and signed off in a development build only; the release run of all three releases at that commit is still to be run. Releases 1.0 and 1.1 were last rebuilt to their digests at 070838b, and the grade settings added since then are off by default.
-- The ECO's retry on DRT-1231 has not been exercised, and the ECO does not time the block again after a fallback reroute.
-- The release run did not finish in one command: release 1.1's ECO was ended by the machine's memory limit while the grade's sign-off ran beside it, at that commit a build failure stopped `make signoff` before its per-release summary (since 3f9e0c1 the other releases go on and the failed one reports no status), and a second command (`make signoff-1.1 signoff-digests`) finished release 1.1 and the digest comparison. The first command took 5 hours 24 minutes on a machine that routed about 1.7 times slower than run 18's. In that second command (11:49 to 13:38) release 1.1 gave SIGNOFF PASS under the release bars (30 checks, record 16 of 16) with every project script passing, and both status files read 0.
+- Release 2.0 is not signed off. On run 22's layout (rebuilt in run 23) sign-off's hold misses by 4.8 ps at FF and 1.2 ps at TT, in both modes, from `scan_in[7]` to chain 7's first flop in lane 0's sampler FIFO entry 9 (the row in `signoff/pending`); every other check and every project script passes. The ECO's hold repair leaves this port path as detailed routing left it, and why has not been found; run 20 missed on the same path. The three earlier builds missed the clock insertion cap (359.7 ps at SS in run 21, 356.0 ps in run 20), which the fourth meets with the clock nets on M6 and M7.
+- No release run of all three releases from a fresh clone has been made at commit f49dab7. Run 23 built in a development folder, ran release 1.1's ECO by its rule's commands rather than through make (make would have routed release 1.0's ECO again for the renamed procedure in `flow/eco.tcl`), and compared the digests by hand. The last release run was run 20 at 070838b, in which release 1.1's ECO was ended by the machine's memory limit while the grade's sign-off ran beside it and was resumed by a second command (5 hours 24 minutes for the first command, on a machine that routed about 1.7 times slower than run 18's).
+- The grade's ECO retry on DRT-1231 has not been exercised, and the ECO does not time the block again after a fallback reroute.
 - Release 1.0's timing ECO, as frozen with release 1.0, routes the whole block again when it repairs anything; release 2.0's ECO uses the incremental route with free neighbours.
 - Sign-off's frozen check does not count fill cells, so release 1.1's 25 removed fill cells are named in its record and not under `except`.
-- Clock insertion delay at SS is 8 ps inside the 350 ps cap in releases 1.0 and 1.1; run 13 (`runs/13_clock_insertion.rst`) explains why the tree has little room.
+- Clock insertion delay at SS is 8 ps inside the 350 ps cap in releases 1.0 and 1.1 and 0.8 ps inside it in release 2.0; run 13 (`runs/13_clock_insertion.rst`) explains why the tree has little room.
 - The SRAM's simulation model and typical-only Liberty view are the kit's abstract; figures through the SRAM are estimates.
 
 Flat timing across a hierarchy does not apply: the block is a single flat level.
