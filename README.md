@@ -37,7 +37,7 @@ The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `ru
 | Shift mode at 100 MHz, `scan_en` timed as data | no negative slack | +3,335.8 ps setup at SS, hold as above | +3,387.7 ps setup at SS, +9.0 ps hold at FF | +3,387.7 ps setup at SS, +9.0 ps hold at FF | sign-off slack |
 | `scan_en` to scan, clock-gate and SRAM enables | no negative slack | +3,335.8 ps setup at SS, +36.0 ps hold at FF | +3,387.7 ps setup at SS, +25.8 ps hold at FF | the same | `scripts/report_paths.tcl` |
 | Clock insertion delay at SS | at most 350 ps | 349.2 ps | 341.9 ps | 341.9 ps | `scripts/check_clock.tcl` |
-| Clock skew at SS | at most 80 ps | 66.6 ps | 54.9 ps | 54.9 ps | `scripts/check_clock.tcl` |
+| Clock skew at SS | at most 80 ps | 66.6 ps | 54.8 ps | 54.9 ps | `scripts/check_clock.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 45.0 ps | 49.3 ps | 49.3 ps | sign-off clocks |
 | Stall path and credit loop | one cycle, no exception | +209.5 and +439.4 ps setup at SS, +89.0 and +35.3 ps hold at FF | +414.5 and +602.0 ps setup, +82.9 and +32.9 ps hold | the same | `scripts/report_paths.tcl` |
 | Static IR drop | at most 3% per rail | 2.04% | 1.58% | 1.58% | sign-off ir |
