@@ -196,6 +196,7 @@ define own_checks
 	VIEWS_PARASITICS=$(2)/parasitics $(OPENROAD) scripts/check_views.tcl || status=1; \
 	SCAN_DB=$(1)/6_final.odb $(OPENROAD) scripts/scan_shift_sim.tcl || status=1; \
 	RESET_DB=$(1)/6_final.odb $(OPENROAD) scripts/reset_sim.tcl || status=1; \
+	SHORT_EDGES_GDS=$(1)/6_final.gds klayout -zz -r scripts/check_short_edges.py || status=1; \
 	exit $$status
 endef
 
@@ -448,6 +449,21 @@ signoff-digests: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb
 	scripts/check_digests.sh || status=1; \
 	$(MAKE) check-pins || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/digests
+
+# Plant one gap under each short-edge rule on M2 and M3 in a copy of release
+# 1.0's GDS, and see the short-edge check fail on each
+.PHONY: check-short-edges-fault
+SHORT_EDGES_FAULT := build/short_edges_fault
+check-short-edges-fault: $(BUILD_DIR)/6_final.gds
+	rm -rf $(SHORT_EDGES_FAULT)
+	mkdir -p $(SHORT_EDGES_FAULT)
+	SHORT_EDGES_SOURCE=$< SHORT_EDGES_GDS=$(SHORT_EDGES_FAULT)/6_final.gds SHORT_EDGES_PLACES=$(SHORT_EDGES_FAULT)/rules.txt \
+	  klayout -zz -r tests/cases/short_edges_fault.py
+	! SHORT_EDGES_GDS=$(SHORT_EDGES_FAULT)/6_final.gds klayout -zz -r scripts/check_short_edges.py > $(SHORT_EDGES_FAULT)/check.log
+	while read rule; do \
+	  grep -q "$$rule .*FAIL" $(SHORT_EDGES_FAULT)/check.log || { echo "check-short-edges-fault: $$rule not reported"; exit 1; }; \
+	done < $(SHORT_EDGES_FAULT)/rules.txt
+	@echo "check-short-edges-fault: the check failed on each planted gap, as it must"
 
 # The grade's sign-off keeps the pins and outline of release 1.0's power-grid
 # database, which must equal release 1.1's final ones. The floorplan

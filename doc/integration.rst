@@ -120,7 +120,7 @@ Pins
 ~~~~
 
 The pins are 0.024 um wide and reach 0.084 um in from the die edge, at a pitch of 0.192 um (every fourth track).
-``clk`` is 0.048 x 0.48 um.
+``clk`` is 0.024 x 0.48 um.
 Positions are pin centres along the edge, x on the north and south edges and y on the west and east edges.
 
 .. list-table::

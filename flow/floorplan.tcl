@@ -110,9 +110,11 @@ set_io_pin_constraint -region top:[expr {$core_left + 2.0}]-$logic_right -pin_na
 set south_pins [lsearch -all -inline -not [port_names $pins_south] clk]
 set_io_pin_constraint -region bottom:[expr {$core_left + 12.0}]-$logic_right -pin_names $south_pins
 
-# Put the clock at the southwest corner, where the clock spine ends
+# Put the clock at the southwest corner, where the clock spine ends. Draw it
+# one track wide, because an M5 shape whose width is an even multiple of the
+# minimum width breaks the kit's rules.
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$core_left + 4.0}] 0] \
-  -pin_size {0.048 0.48} -force_to_die_boundary
+  -pin_size {0.024 0.48} -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4 -min_distance_in_tracks
 
 # Insert taps and endcaps, cutting rows around the SRAMs
