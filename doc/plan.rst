@@ -268,6 +268,7 @@ The decoder and the table fill the northwest, where the command pins enter at th
 
 The scripts fix what placement must not choose.
 ``flow/floorplan.tcl`` places the SRAMs, and the pins of each interface in a range of its own edge, on M4 on the west and east edges and on M5 on the north and south edges, with ``clk`` at the southwest corner.
+Every pin, ``clk`` included, is one track wide (0.024 um), because an M4 or M5 shape whose width is an even multiple of the minimum width breaks the kit's rules.
 ``flow/cts.tcl`` builds the clock tree from that pin and places its leaf buffers.
 Everything else is left to the timing-driven placer.
 The pin positions and layers are listed in the integration notes.
