@@ -40,3 +40,5 @@ release 1.1 and release 1.0 from an empty build folder (one make signoff --relea
 "run 23: release 1.0 from an empty build folder, scan_en timed in the shift mode",f49dab7,GDS and whole sign-off --release (SIGNOFF PASS after the record of exceptions and timed endpoints was renewed; DEF and netlist digests equal to run 18's),+82.4 (sign-off),0,+9.0 (sign-off),0,0,9979,60097,23_scan_enable_signoff.rst
 "run 23: release 1.1's ECO on it, scan_en timed in the shift mode",f49dab7,whole sign-off --release (SIGNOFF PASS; DEF and netlist digests equal to run 18's; the ECO first stopped on a procedure name that the grade's ECO had taken),+82.3 (sign-off),0,+9.0 (sign-off),,0,9979,60099,23_scan_enable_signoff.rst
 "run 23: the 1.2 GHz grade, run 22's layout rebuilt, scan_en timed in the shift mode",f49dab7,whole sign-off with --record (SIGNOFF OPEN: hold -4.8 ps at FF from scan_in[7]; project scripts PASS with insertion 349.2 ps at SS),+19.9 (sign-off),0,-4.8 (sign-off),0,0,10026,60247,23_scan_enable_signoff.rst
+"run 24: release 1.0 with the clock pin one track wide and 38 nm M3 landings before routing",9ba3e72,GDS and whole sign-off --release (SIGNOFF FAIL: slew 348.4 ps on one net; routing passed in a run of its own; short-edge check 0 gaps),+82.3 (sign-off),0,+8.6 (sign-off),0,0,9976,60074,24_layout_rule_faults.rst
+"run 24: release 1.1's ECO on it",9ba3e72,whole sign-off --release (SIGNOFF FAIL: the same slew miss; every other check passed; short-edge check 0 gaps),+81.9 (sign-off),0,+8.6 (sign-off),,0,,60076,24_layout_rule_faults.rst
