@@ -83,9 +83,9 @@ The rows are in ``signoff/pending``.
 What was not run
 ----------------
 
-- The project's scripts on run 24's layouts had not finished when the results were written.
-- The grade was not built with the fixes: its route was stopped twice, once for each change of the route stage, and later to leave the machine's memory to the sign-offs of releases 1.0 and 1.1.
-- ``signoff run --only drc --seed 28`` was not run on the fixed layouts; the M4 to M7 width rules were run on the whole die by hand instead.
+- The project's scripts ran on release 1.0's layout and all passed (``check_clock`` 339.0 ps insertion and 52.6 ps skew at SS, ``check_vt`` 5.2% of 60,074 cells, ``report_paths`` stall +402.8 ps and credit +601.6 ps setup at SS, ``scan_en`` +25.6 ps hold at FF into the SE pins, ``check_views``, the scan shift and reset simulations, ``check_short_edges``). They were not run on release 1.1's.
+- The grade was built with the fixes last (its earlier routes were stopped for each change of the route stage and to leave memory to the sign-offs): flow setup +21.2 ps at SS and hold -4.3 ps at FF after its ECO; the short-edge check reads no gap and the whole-die width rules no marker. Its sign-off and scripts were not run.
+- ``signoff run signoff/arbon_ekd.toml --only drc --seed 28``, which draws the clock pin's corner, passed on release 1.0's layout (3 of 3 items); it was not run on the other two.
 - No release run from a fresh clone; CI passed in a fresh clone with an empty home at commit 39e4fd3 (863 s, beside detailed routing).
 
 Timing

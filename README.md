@@ -11,7 +11,7 @@ None of the three is signed off at this commit: releases 1.0 and 1.1, rebuilt wi
 
 | Release | What it is | Built by | Signed off |
 |---|---|---|---|
-| 2.0 | The 1.2 GHz grade of release 1.1: the same function, die, core, pins and pin order, built from synthesis at 833 ps (`flow/grade_1g2.tcl`, `grade/`) | `make grade-gds` in `build/arbon_ekd_1g2` | **Not signed off.** Its fourth build (run 22's settings, rebuilt in run 23 at commit f49dab7) gave SIGNOFF OPEN in a plain run with `--record`: every check passes but hold, which misses by 4.8 ps at FF on one scan input path (the row in `signoff/pending`). That layout also had the two rule faults that run 24 fixed, and the grade has not been built with the fixes |
+| 2.0 | The 1.2 GHz grade of release 1.1: the same function, die, core, pins and pin order, built from synthesis at 833 ps (`flow/grade_1g2.tcl`, `grade/`) | `make grade-gds` in `build/arbon_ekd_1g2` | **Not signed off.** Its fourth build (run 22's settings, rebuilt in run 23 at commit f49dab7) gave SIGNOFF OPEN in a plain run with `--record`: every check passes but hold, which misses by 4.8 ps at FF on one scan input path (the row in `signoff/pending`). That layout also had the two rule faults that run 24 fixed; the grade's build with the fixes (run 24) has not been signed off |
 | 1.1 | Release 1.0 with one functional ECO: `status_error` also rises on an R beat with SLVERR or DECERR (`eco/`) | `make eco-layout eco-gds` in `build/arbon_ekd_eco`, from release 1.0's final database | **Not signed off.** Run 24's layout (commit 9ba3e72) fails only sign-off's slew limit, on release 1.0's net (the row in `signoff/pending`). The layouts signed off in runs 18, 20 and 23 broke the kit's rules M5.W.3 and M3.S.2, which sign-off did not show |
 | 1.0 | The first release at 1.0 GHz | `make gds` in `build/arbon_ekd` | **Not signed off.** Run 24's layout (commit 9ba3e72) passes every sign-off check under the release bars but the slew limit, which one net misses by 28.4 ps at SS (the row in `signoff/pending`); its routing check passed in a run of its own, because the whole run's was ended by the machine's memory limit. The layouts signed off in runs 16, 18, 20 and 23 broke the kit's rules M5.W.3 and M3.S.2, which sign-off did not show |
 
@@ -25,7 +25,7 @@ The digests are run 24's, since the clock pin's width and the M3 landings of the
 
 ## Targets and results
 
-The figures of releases 1.0 and 1.1 come from run 24 (`runs/24_layout_rule_faults.rst`), the development build of commit 9ba3e72: `signoff run` with each release's configuration under `--release`; the project's scripts had not finished on these layouts at this commit. Those of release 2.0 come from run 23 (`runs/23_scan_enable_signoff.rst`) on run 22's layout, which still had the clock pin 0.048 um wide and the short M3 landings. No release run of all three releases from a fresh clone has been made at this commit.
+The figures of releases 1.0 and 1.1 come from run 24 (`runs/24_layout_rule_faults.rst`), the development build of commit 9ba3e72: `signoff run` with each release's configuration under `--release`, and the project's scripts on release 1.0's layout (all passed); they were not run on release 1.1's. Those of release 2.0 come from run 23 (`runs/23_scan_enable_signoff.rst`) on run 22's layout, which still had the clock pin 0.048 um wide and the short M3 landings. No release run of all three releases from a fresh clone has been made at this commit.
 The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `runs/release_2_0_paths_ff.txt` (stall path and credit loop), `runs/release_2_0_paths_shift_ss.txt` and `runs/release_2_0_paths_shift_ff.txt` (`scan_en` in the shift mode), `runs/release_2_0_clock_latency.txt` (clock latency and skew at each corner and mode) and `runs/release_2_0_signoff_excerpt.txt` (the verdict); those of release 1.1, from its layouts before run 24, are `runs/paths_ss.txt`, `runs/paths_ff.txt` and `runs/clock_latency.txt` (run 18, whose layout has the same digests), `runs/paths_shift_ss.txt`, `runs/paths_shift_ff.txt` and `runs/signoff_excerpt.txt` (run 23).
 
 | Target | Specification | Release 2.0 | Release 1.1 | Release 1.0 | Check |
@@ -36,13 +36,13 @@ The hand-off excerpts of release 2.0 are `runs/release_2_0_paths_ss.txt` and `ru
 | Setup at SS, 5% OCV, 30 ps | no negative slack | +19.9 ps | +81.9 ps | +82.3 ps | sign-off slack |
 | Hold at FF, 8 ps, func and shift | no negative slack | **-4.8 ps (missed, `scan_in[7]`)** | +8.6 ps | +8.6 ps | sign-off slack |
 | Shift mode at 100 MHz, `scan_en` timed as data | no negative slack | +3,335.8 ps setup at SS, hold as above | +3,401.0 ps setup at SS, +8.6 ps hold at FF | the same | sign-off slack |
-| `scan_en` to scan, clock-gate and SRAM enables | no negative slack | +3,335.8 ps setup at SS, +36.0 ps hold at FF | not measured on run 24's layout | not measured on run 24's layout | `scripts/report_paths.tcl` |
-| Clock insertion delay at SS | at most 350 ps | 349.2 ps | not measured on run 24's layout | not measured on run 24's layout | `scripts/check_clock.tcl` |
-| Clock skew at SS | at most 80 ps | 66.6 ps | not measured on run 24's layout | not measured on run 24's layout | `scripts/check_clock.tcl` |
+| `scan_en` to scan, clock-gate and SRAM enables | no negative slack | +3,335.8 ps setup at SS, +36.0 ps hold at FF | not run on run 24's layout | +3,401.0 ps setup at SS, +25.6 ps hold at FF | `scripts/report_paths.tcl` |
+| Clock insertion delay at SS | at most 350 ps | 349.2 ps | not run on run 24's layout | 339.0 ps | `scripts/check_clock.tcl` |
+| Clock skew at SS | at most 80 ps | 66.6 ps | not run on run 24's layout | 52.6 ps | `scripts/check_clock.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 45.0 ps | 50.9 ps | 50.9 ps | sign-off clocks |
-| Stall path and credit loop | one cycle, no exception | +209.5 and +439.4 ps setup at SS, +89.0 and +35.3 ps hold at FF | not measured on run 24's layout | not measured on run 24's layout | `scripts/report_paths.tcl` |
+| Stall path and credit loop | one cycle, no exception | +209.5 and +439.4 ps setup at SS, +89.0 and +35.3 ps hold at FF | not run on run 24's layout | +402.8 and +601.6 ps setup at SS, +84.9 and +33.5 ps hold at FF | `scripts/report_paths.tcl` |
 | Static IR drop | at most 3% per rail | 2.04% | 1.58% | 1.58% | sign-off ir |
-| SLVT share | at most 28% of cells | 5.2% | not measured on run 24's layout | not measured on run 24's layout | `scripts/check_vt.tcl` |
+| SLVT share | at most 28% of cells | 5.2% | not run on run 24's layout | 5.2% | `scripts/check_vt.tcl` |
 | Outline | 1.5:1 at 54% starting utilization; die 26,400 to 27,200 um2 | release 1.1's: 195.21 x 130.14 um core, 53.9% at the start; die 26,829 um2 | the same | the same | `scripts/check_floorplan.tcl`, sign-off goals and frozen |
 | Placed cells | about 50,000 (the specification's estimate; the plan's measured size is 60,097) | 60,247 | 60,076 | 60,074 | sign-off placement |
 | Slew, capacitance, fanout | Liberty limits | no violation | **348.4 ps at SS against 320 ps, one net (missed)** | the same | sign-off electrical |
@@ -70,8 +70,8 @@ Closed:
 
 Open:
 - Releases 1.0 and 1.1 are not signed off. On run 24's layouts sign-off's slew limit (320 ps) is missed at 13 load pins of one placement buffer's net, by up to 28.4 ps at SS (the rows in `signoff/pending`). The route stage gave that net 294.1 ps; release 1.0's timing ECO, as frozen with release 1.0, routes the whole block again after its repairs and does not time it again, and its new wires for that net have the same capacitance and more resistance. Every other check of both passed under the release bars, release 1.0's routing in a run of its own.
-- Release 2.0 has not been built with the clock pin and M3 landing fixes; its last layout (run 23) breaks M5.W.3 at the clock pin, and the short-edge check was not run on it.
-- Sign-off's drc reads 56 of the die's 280 windows; the clock pin's corner is among them only with `--seed 28`. The whole-die width check above was a single run by hand, not part of `make signoff`.
+- Release 2.0 was built with the clock pin and M3 landing fixes in run 24 at commit b5282d5 (flow hold -4.3 ps at FF, setup +21.2 ps at SS after its ECO). On that GDS the short-edge check reads no gap and the whole-die width rules give no marker, but its sign-off and scripts have not been run; its figures in the table are run 23's, on a layout with both faults.
+- Sign-off's drc reads 56 of the die's 280 windows; the clock pin's corner is among them only with `--seed 28`, with which release 1.0's run 24 layout passed drc. The whole-die width check above was a single run by hand, not part of `make signoff`.
 - Release 2.0 is not signed off. On run 22's layout (rebuilt in run 23) sign-off's hold misses by 4.8 ps at FF and 1.2 ps at TT, in both modes, from `scan_in[7]` to chain 7's first flop in lane 0's sampler FIFO entry 9 (the row in `signoff/pending`); every other check and every project script passes. The ECO's hold repair leaves this port path as detailed routing left it, and why has not been found; run 20 missed on the same path. The three earlier builds missed the clock insertion cap (359.7 ps at SS in run 21, 356.0 ps in run 20), which the fourth meets with the clock nets on M6 and M7.
 - No release run of all three releases from a fresh clone has been made at this commit. Run 24 built releases 1.0 and 1.1 through make in a development folder. The last release run was run 20 at 070838b, in which release 1.1's ECO was ended by the machine's memory limit while the grade's sign-off ran beside it and was resumed by a second command (5 hours 24 minutes for the first command, on a machine that routed about 1.7 times slower than run 18's).
 - The grade's ECO retry on DRT-1231 has not been exercised, and the ECO does not time the block again after a fallback reroute.
