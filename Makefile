@@ -155,8 +155,18 @@ $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.hash
 	$(HEAVY) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 	$(call check_log,$(LOGS)/6_route.log)
 
+# The timing ECO runs in rounds, each a session of its own, until one leaves
+# no pin over its slew or capacitance limit or ECO_ROUNDS have run. A round
+# that falls short writes 6_eco_roundN for the next.
+ECO_ROUNDS := 3
+
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.hash
-	$(HEAVY) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	rm -f $@ $(BUILD_DIR)/6_eco_round* $(LOGS)/6_eco.log
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(HEAVY) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(LOGS)/6_eco.log || exit 1; \
+	  test ! -f $@ || break; \
+	done; \
+	test -f $@
 	$(call check_log,$(LOGS)/6_eco.log)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.hash

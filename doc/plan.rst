@@ -326,6 +326,19 @@ No other repair may use them.
 An ``HB4xp67`` gives about twice the delay of a ``BUFx2`` for 1.4 times its area, which halves the number of hold cells.
 Run 12 placed 1,839 delay cells after the tree, 206 after global routing and 62 in the ECO, and signed off with 9.0 ps of hold slack at FF.
 
+Timing ECO
+~~~~~~~~~~
+
+The ECO (``flow/eco.tcl``) reads the routed block with the route stage's extracted parasitics, repairs setup and hold, and legalizes only the new and resized cells.
+Release 1.0 then routes the whole block again from its global routes, and every net gets new wires.
+Wires of the same capacitance can come back with more resistance, so ahead of that route the ECO repairs slew 20% and capacitance 15% inside the Liberty limits on the extracted wires.
+The Liberty views set no fanout limit.
+
+After each route the ECO extracts the block again, times it at SS and FF and counts the pins over their slew or capacitance limit.
+A round that leaves such a pin writes ``6_eco_roundN`` and stops, and the Makefile starts the next round in a new session, up to three.
+That round moves the farther half of each slow net's loads behind a buffer, repairs the rest, and routes only the nets that it touched, with the other wires free to move.
+Each round runs in its own session because extraction rewrites the wires that it reads, and the database must be saved before it.
+
 Power
 -----
 

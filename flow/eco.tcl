@@ -2,7 +2,15 @@
 
 source flow/platform.tcl
 source flow/stage_report.tcl
-read_db $build_dir/6_route.odb
+
+# Start from the route stage, or from the database of the round before. The
+# Makefile runs this script in rounds (ECO_ROUND) until one writes 6_eco.odb
+# or ECO_ROUNDS have run.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set last_round [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : $round}]
+set start [expr {$round == 1 ? "6_route" : "6_eco_round[expr {$round - 1}]"}]
+puts "eco: round $round of $last_round, from $start"
+read_db $build_dir/$start.odb
 prepare_design
 set scan_enable_free 1
 set ::clock_tree_built 1
@@ -12,7 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Time the routed wires from the route stage's SPEF. Extraction rewrites the
 # wires it measures, so this session extracts only once its database is saved.
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/6_route.spef
+  read_spef -corner $corner $build_dir/$start.spef
 }
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
@@ -487,6 +495,8 @@ proc split_slow_nets {} {
     }
   }
   set index 0
+  set number 0
+  set block [ord::get_db_block]
   dict for {name net} $nets {
     set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]]
     set driver_x [[$driver getBBox] xCenter]
@@ -510,9 +520,13 @@ proc split_slow_nets {} {
     }
     set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] \
       [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+    # Number the buffer past those of earlier rounds
+    while {[$block findInst eco_split_buffer_$number] ne "NULL"} {
+      incr number
+    }
     insert_buffer -buffer_cell $split_cell -net $net -load_pins $pins -location $location \
-      -buffer_name eco_split_buffer_$index -net_name eco_split_net_$index
-    puts "eco: $name split, [llength $far] of [llength $loads] loads behind eco_split_buffer_$index at $location um"
+      -buffer_name eco_split_buffer_$number -net_name eco_split_net_$number
+    puts "eco: $name split, [llength $far] of [llength $loads] loads behind eco_split_buffer_$number at $location um"
     incr index
   }
   puts "eco: $index nets over the slew limit split"
@@ -548,7 +562,7 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
   # Pass the routed block through unchanged
   puts "eco: no timing or electrical violation, the routed database passes through"
   foreach suffix {odb def spef} {
-    file copy -force $build_dir/6_route.$suffix $build_dir/6_eco.$suffix
+    file copy -force $build_dir/$start.$suffix $build_dir/6_eco.$suffix
   }
   set antennas [check_antennas -report_file $build_dir/reports/6_eco_antennas.txt]
 } else {
@@ -577,10 +591,28 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
   if {$eco_trim_port_hold} {
     trim_port_hold_cells
   }
-  if {$eco_split_slow_nets} {
+  # Route incrementally only when asked for (ECO_INCREMENTAL=1). In run 16
+  # the incremental route ended with no violation but left one M2 short
+  # between a rerouted net and a frozen clock net, which sign-off found, so by
+  # default the first round routes the whole block again from its global
+  # routes. A later round routes only the nets that it touched, with the
+  # others free to move.
+  set incremental [expr {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL)}]
+  set open_route [expr {!$incremental && ($eco_route_mode eq "open" || $round > 1)}]
+
+  # Split the nets that the extracted wires leave over the slew limit
+  if {$eco_split_slow_nets || ($round > 1 && $slew_before > 0)} {
     split_slow_nets
   }
-  if {$slew_before > 0 || $capacitance_before > 0} {
+
+  # Repair slew and capacitance 20% and 15% inside their limits before the
+  # whole block is routed again, since every net then gets new wires. In run
+  # 24 that route took a 28-load net from 294 ps to 348 ps at SS, over the
+  # 320 ps limit, with the same wire capacitance. The Liberty views set no
+  # fanout limit.
+  if {!$incremental && !$open_route} {
+    repair_design -slew_margin 20 -cap_margin 15
+  } elseif {$slew_before > 0 || $capacitance_before > 0} {
     repair_design
   }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -671,12 +703,6 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
   }
   puts "eco: [llength $touched_nets] nets touched by the repair: $touched_nets"
 
-  # Route incrementally only when asked for (ECO_INCREMENTAL=1). In run 16
-  # the incremental route ended with no violation but left one M2 short
-  # between a rerouted net and a frozen clock net, which sign-off found, so by
-  # default the whole block is routed again from its global routes.
-  set incremental [expr {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL)}]
-  set open_route [expr {!$incremental && $eco_route_mode eq "open"}]
   set route_failed 0
   set violations 0
   set router_changed {}
@@ -867,7 +893,7 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
   set antennas [check_antennas -report_file $build_dir/reports/6_eco_antennas.txt]
 
   # Save the database and DEF before extraction
-  set database [expr {$violations > 0 ? "6_eco_failed" : "6_eco"}]
+  set database [expr {$violations > 0 ? "6_eco_failed" : "6_eco_round$round"}]
   write_db $build_dir/$database.odb
   write_def $build_dir/$database.def
 
@@ -879,9 +905,40 @@ if {$setup_before >= $setup_floor && $hold_ff_before >= $hold_floor && $hold_ss_
   }
 }
 
-write_stage_summary 6_eco "before the ECO" $before "cells added" $added "cells resized or moved" $changed \
-  "route" $route_mode "nets rerouted" $rerouted "untouched nets changed" $nets_changed \
-  "router violations" $violations "antenna violations" $antennas
+# Time the extracted wires and check their slew and capacitance. A round that
+# leaves a pin over its limit hands the block to the next round, which splits
+# and repairs those nets and routes them again.
+set setup_after [sta::worst_slack_scene $ss max]
+set hold_ff_after [sta::worst_slack_scene $ff min]
+set hold_ss_after [sta::worst_slack_scene $ss min]
+set slew_after [sta::max_slew_violation_count]
+set capacitance_after [sta::max_capacitance_violation_count]
+set after [format "setup %s ps at SS, hold %s ps at FF and %s ps at SS, %d slew and %d capacitance violations" \
+  [sta::format_time $setup_after 1] [sta::format_time $hold_ff_after 1] \
+  [sta::format_time $hold_ss_after 1] $slew_after $capacitance_after]
+puts "eco: round $round leaves $after"
+set met [expr {$slew_after == 0 && $capacitance_after == 0}]
 if {$violations > 0} {
+  write_stage_summary 6_eco "before the ECO" $before "round" $round "route" $route_mode \
+    "router violations" $violations
   error "eco: $violations router violations remain"
 }
+
+if {$route_mode ne "none" && !$met && $round < $last_round} {
+  write_stage_summary 6_eco_round$round "before the round" $before "after the round" $after \
+    "cells added" $added "cells resized or moved" $changed "route" $route_mode "nets rerouted" $rerouted \
+    "untouched nets changed" $nets_changed "antenna violations" $antennas
+  puts "eco: round [expr {$round + 1}] repairs the routed block of round $round"
+  exit
+}
+if {$route_mode ne "none"} {
+  foreach suffix {odb def spef} {
+    file rename -force $build_dir/6_eco_round$round.$suffix $build_dir/6_eco.$suffix
+  }
+}
+if {!$met} {
+  puts "eco: WARNING the last round leaves pins over their slew or capacitance limit"
+}
+write_stage_summary 6_eco "before the ECO" $before "after the ECO" $after "rounds" $round \
+  "cells added" $added "cells resized or moved" $changed "route" $route_mode "nets rerouted" $rerouted \
+  "untouched nets changed" $nets_changed "router violations" $violations "antenna violations" $antennas
