@@ -42,3 +42,6 @@ release 1.1 and release 1.0 from an empty build folder (one make signoff --relea
 "run 23: the 1.2 GHz grade, run 22's layout rebuilt, scan_en timed in the shift mode",f49dab7,whole sign-off with --record (SIGNOFF OPEN: hold -4.8 ps at FF from scan_in[7]; project scripts PASS with insertion 349.2 ps at SS),+19.9 (sign-off),0,-4.8 (sign-off),0,0,10026,60247,23_scan_enable_signoff.rst
 "run 24: release 1.0 with the clock pin one track wide and 38 nm M3 landings before routing",9ba3e72,GDS and whole sign-off --release (SIGNOFF FAIL: slew 348.4 ps on one net; routing passed in a run of its own; short-edge check 0 gaps),+82.3 (sign-off),0,+8.6 (sign-off),0,0,9976,60074,24_layout_rule_faults.rst
 "run 24: release 1.1's ECO on it",9ba3e72,whole sign-off --release (SIGNOFF FAIL: the same slew miss; every other check passed; short-edge check 0 gaps),+81.9 (sign-off),0,+8.6 (sign-off),,0,,60076,24_layout_rule_faults.rst
+"run 25: release 1.0 with the ECO's slew margin ahead of its whole-block route and its check after it",d1e6e5e,GDS and whole sign-off --release (SIGNOFF PASS; worst slew 256.4 ps at SS; one ECO round; drc --seed 28 PASS; project scripts PASS),+83.6 (sign-off),0,+8.7 (sign-off),0,0,9977,60080,25_eco_slew_rounds.rst
+"run 25: release 1.1's ECO on it",d1e6e5e,whole sign-off --release (SIGNOFF PASS; drc --seed 28 PASS),+83.5 (sign-off),0,+8.7 (sign-off),,0,9977,60082,25_eco_slew_rounds.rst
+"run 25: the ECO's second round by hand on run 24's rerouted release 1.0",d1e6e5e,ECO round 2 (13 slew violations in; one net split; 0 router violations; 0 slew and 0 capacitance violations out; not signed off),+82.4 (flow),0,+10.0 (flow),,0,,,25_eco_slew_rounds.rst
