@@ -38,7 +38,7 @@ Each round runs in a new session, because extraction rewrites the wires it reads
 Results
 -------
 
-Release 1.0's ECO in this run:
+Release 1.0's ECO in this run, whose resizer counts violations against the limit less the margin:
 
 ::
 
@@ -110,7 +110,7 @@ What was not run
 
 - The grade was not built again. The ECO's first round is unchanged for its open route, and its run 24 ECO database leaves no pin over a limit in the flow's extraction (worst slew 308.0 ps at ``place2948/A``), so its ECO would end after one round; that was read from the database, not rebuilt, and its sign-off stays deferred.
 - The whole-die M4 to M7 width rules, run by hand in run 24, were not repeated on this run's layouts.
-- No release run from a fresh clone.
+- No release run from a fresh clone. CI passed in a fresh clone with an empty home at commit d1e6e5e (990 s).
 
 Timing
 ------

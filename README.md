@@ -96,7 +96,7 @@ make ci
 ```
 
 It runs the model's tests, `signoff run signoff/arbon_ekd.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/arbon_ekd_eco.toml --only lock,design,bench` on the ECO's patched copy, `signoff run signoff/arbon_ekd_1g2.toml --early` on the grade's synthesized netlist, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state reset simulation of the placed netlist.
-From an empty build folder and an empty home folder it took 17 minutes 45 seconds on four threads at commit 9ff63af, alone on the machine of run 23 (12 minutes 24 seconds at 62d7b87 on an earlier machine beside the grade's synthesis and placement, 14 minutes 45 seconds at eb9b671 beside the grade's sign-off, 20 minutes 45 seconds at 3f9e0c1 beside release 1.1's sign-off 20 minutes 57 seconds at 3d14841 beside the release run's detailed routing, and 14 minutes 5 seconds at 713926f on an earlier machine).
+From an empty build folder and an empty home folder it took 16 minutes 30 seconds on four threads at commit d1e6e5e, partly beside the grade's ECO (17 minutes 45 seconds at 9ff63af, alone on the machine of run 23, 12 minutes 24 seconds at 62d7b87 on an earlier machine beside the grade's synthesis and placement, 14 minutes 45 seconds at eb9b671 beside the grade's sign-off, 20 minutes 45 seconds at 3f9e0c1 beside release 1.1's sign-off 20 minutes 57 seconds at 3d14841 beside the release run's detailed routing, and 14 minutes 5 seconds at 713926f on an earlier machine).
 
 Release 1.0 builds stage by stage in `build/arbon_ekd`, each stage only when the content of its inputs changes:
 
