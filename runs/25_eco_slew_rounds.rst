@@ -108,7 +108,7 @@ Its M2 and M3 spacing rules drop every marker that touches an edge longer than t
 What was not run
 ----------------
 
-- The grade was not built again. The ECO's first round is unchanged for its open route, and its run 24 ECO database leaves no pin over a limit in the flow's extraction (worst slew 308.0 ps at ``place2948/A``), so its ECO would end after one round; that was read from the database, not rebuilt, and its sign-off stays deferred.
+- The grade's sign-off stays deferred. Its ECO stage was run again with this commit's script on run 24's route (``make grade-gds``): one round, an incremental route of 159 nets in 1,258 s with 0 violations, 0 slew and 0 capacitance violations after it (worst slew 308.0 ps at ``place2948/A`` in the flow's extraction), setup +21.2 ps at SS and hold -4.3 ps at FF, and a final DEF and netlist with the same digests as run 24's.
 - The whole-die M4 to M7 width rules, run by hand in run 24, were not repeated on this run's layouts.
 - No release run from a fresh clone. CI passed in a fresh clone with an empty home at commit d1e6e5e (990 s).
 

@@ -45,3 +45,4 @@ release 1.1 and release 1.0 from an empty build folder (one make signoff --relea
 "run 25: release 1.0 with the ECO's slew margin ahead of its whole-block route and its check after it",d1e6e5e,GDS and whole sign-off --release (SIGNOFF PASS; worst slew 256.4 ps at SS; one ECO round; drc --seed 28 PASS; project scripts PASS),+83.6 (sign-off),0,+8.7 (sign-off),0,0,9977,60080,25_eco_slew_rounds.rst
 "run 25: release 1.1's ECO on it",d1e6e5e,whole sign-off --release (SIGNOFF PASS; drc --seed 28 PASS),+83.5 (sign-off),0,+8.7 (sign-off),,0,9977,60082,25_eco_slew_rounds.rst
 "run 25: the ECO's second round by hand on run 24's rerouted release 1.0",d1e6e5e,ECO round 2 (13 slew violations in; one net split; 0 router violations; 0 slew and 0 capacitance violations out; not signed off),+82.4 (flow),0,+10.0 (flow),,0,,,25_eco_slew_rounds.rst
+"run 25: the grade's ECO again on run 24's route, with the round check",d1e6e5e,GDS (one ECO round; 0 slew and 0 capacitance violations; final DEF and netlist equal to run 24's; sign-off deferred),+21.2 (flow),0,-4.3 (flow),,0,,,25_eco_slew_rounds.rst

@@ -70,11 +70,11 @@ Closed:
 - The timing ECO keeps the slew and capacitance limits after it routes. Ahead of a whole-block route it repairs slew 20% and capacitance 15% inside the limits on the extracted wires, and after every route it extracts and times the block again and counts the pins over a limit; a round that leaves one hands the block to another round, which splits and repairs those nets and routes them again, up to three rounds (`doc/plan.rst`, section Timing ECO). Release 1.0's ECO in run 25 needed one round, and sign-off's worst slew is 256.4 ps at SS against 320 ps. On run 24's rerouted block, whose 13 pins read up to 348.4 ps, a second round, run by hand from that database, moved 14 of the slow net's 28 loads behind a buffer, routed the 43 touched nets with the others free (0 router violations) and left no pin over a limit in the flow's extraction, which on run 24's block had read the same 13 pins as sign-off.
 
 Open:
-- Release 2.0 was built with the clock pin and M3 landing fixes in run 24 at commit b5282d5 (flow hold -4.3 ps at FF, setup +21.2 ps at SS after its ECO). On that GDS the short-edge check reads no gap and the whole-die width rules give no marker, but its sign-off and scripts have not been run; its figures in the table are run 23's, on a layout with both faults.
+- Release 2.0 was built with the clock pin and M3 landing fixes in run 24 at commit b5282d5 (flow hold -4.3 ps at FF, setup +21.2 ps at SS after its ECO), and its ECO stage gives the same layout at d1e6e5e. On that GDS the short-edge check reads no gap and the whole-die width rules give no marker, but its sign-off and scripts have not been run; its figures in the table are run 23's, on a layout with both faults.
 - Sign-off's drc reads 56 of the die's 280 windows; the clock pin's corner is among them only with `--seed 28`, with which run 25's layouts of releases 1.0 and 1.1 passed drc. The whole-die width check above was a single run by hand on run 24's layouts, not part of `make signoff`, and was not repeated on run 25's.
 - Release 2.0 is not signed off. On run 22's layout (rebuilt in run 23) sign-off's hold misses by 4.8 ps at FF and 1.2 ps at TT, in both modes, from `scan_in[7]` to chain 7's first flop in lane 0's sampler FIFO entry 9 (the row in `signoff/pending`); every other check and every project script passes. The ECO's hold repair leaves this port path as detailed routing left it, and why has not been found; run 20 missed on the same path. The three earlier builds missed the clock insertion cap (359.7 ps at SS in run 21, 356.0 ps in run 20), which the fourth meets with the clock nets on M6 and M7.
 - No release run of all three releases from a fresh clone has been made at this commit. Run 25 built releases 1.0 and 1.1 through make in a development folder, from release 1.0's timing ECO on, over run 24's earlier stages, which the change did not touch. The last release run was run 20 at 070838b, in which release 1.1's ECO was ended by the machine's memory limit while the grade's sign-off ran beside it and was resumed by a second command (5 hours 24 minutes for the first command, on a machine that routed about 1.7 times slower than run 18's).
-- The grade's ECO retry on DRT-1231 has not been exercised. The grade was not built again with run 25's ECO; its run 24 ECO database leaves no pin over a limit in the flow's extraction (worst slew 308.0 ps at SS), so its ECO would end after its first round as before, but that was read, not rebuilt.
+- The grade's ECO retry on DRT-1231 has not been exercised. The grade's ECO, run again at commit d1e6e5e, ended after its first round with no pin over a limit and wrote the same final DEF and netlist as run 24's (run 25).
 - Release 1.0's timing ECO routes the whole block again when it repairs anything; release 2.0's ECO uses the incremental route with free neighbours. The ECO's later rounds have run only by hand, on run 24's database (the closed item above); no build has needed one.
 - Sign-off's frozen check does not count fill cells, so release 1.1's 25 removed fill cells are named in its record and not under `except`.
 - Clock insertion delay at SS is 8 ps inside the 350 ps cap in releases 1.0 and 1.1 and 0.8 ps inside it in release 2.0; run 13 (`runs/13_clock_insertion.rst`) explains why the tree has little room.
