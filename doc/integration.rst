@@ -4,8 +4,9 @@ Arbon-EKD integration notes
 Arbon-EKD is a flat hard macro, ``arbon_ekd``, in ASAP7 at 1.0 GHz, with a 1.2 GHz grade (release 2.0).
 One instance sits ahead of each key-switch inner-product cluster, with its output stream abutting the inner-product unit on the east, its AXI read master toward the NoC router on the west, and its command stream on the north.
 This page tells you how to place, connect, clock and time the block in the top level.
-It describes release 1.0, the layout of commit 8997ffb signed off under the release bars in run 16 (``runs/16_release_signoff.rst``), and release 1.1, a functional ECO on that layout (run 17, ``runs/17_release_1_1_eco.rst``).
-Release 1.0's layout is the same as the one that run 12 signed off (``runs/12_clean_signoff.rst``, commit 9cf9bb7): the final DEF and netlist of the two runs are identical, so the figures below, read on run 12's build, hold for release 1.0, and section Release 1.1 gives what moved.
+It describes release 1.0 and release 1.1, a functional ECO on release 1.0's final database (``runs/17_release_1_1_eco.rst``), in the layouts of run 25 (commit d1e6e5e, ``runs/25_eco_slew_rounds.rst``), which sign-off passed under the release bars.
+They come from the RTL, constraints and flow of the layout that run 12 signed off (``runs/12_clean_signoff.rst``), with the ``clk`` pin drawn one track wide, the supply via landings on M3 drawn taller before routing (run 24) and the timing ECO's slew repair (run 25).
+Figures in the sections below that name no run were read on run 12's build, and the paragraph at the end of section Release 1.1 gives the run 25 figures that differ.
 What the ports do is specified in the interface description, and how the block is built in the implementation plan.
 
 Release 1.1
@@ -24,7 +25,8 @@ The Liberty models were written again from the new extraction, in which the rero
 Use release 1.1's models with release 1.1's GDS.
 
 ``make views-1.1`` builds release 1.1's views into ``build/arbon_ekd_eco/views``, and ``make views-1.0`` builds release 1.0's into ``build/arbon_ekd/views``.
-The figures in the sections below were read on release 1.0 and hold for release 1.1 within the changes that run 17 lists: setup at SS is +82.3 ps against +82.4 ps, clock insertion at SS is 341.9 ps in both, and clock skew at SS is 54.8 ps against 54.9 ps, because the clock tree's cells and wires are release 1.0's and only the coupling of a few clock wires changed.
+On run 25's layouts, sign-off reads setup +83.6 ps (release 1.0) and +83.5 ps (release 1.1) at SS and hold +8.7 ps at FF in both, the worst slew is 256.4 ps at SS, and ``scripts/check_clock.tcl`` reads 339.0 ps of insertion delay and 52.8 ps of skew at SS in both, because the clock tree's cells and wires are release 1.0's and only the coupling of a few clock wires changed.
+The figures of the Liberty models above are run 17's; ``make views-1.0`` and ``make views-1.1`` write each release's models from its own extraction.
 
 Release 2.0
 -----------
@@ -384,15 +386,15 @@ Chain   Input         Output         Flops  Inverts
 
 In the shift mode every port has 4 ns of the 10 ns period outside the block, counted from the mean clock arrival.
 ``scan_en`` is timed there as data, so that it can fall after the last shift edge and rise before the next one, and reach every scan enable, clock-gate test enable and SRAM enable gate in time.
-Sign-off timed that mode on the flat block in run 23 with 3,387.7 ps of setup slack at SS and 9.0 ps of hold slack at FF.
-From ``scan_en`` alone, on release 1.1's layout of run 23 (``scripts/report_paths.tcl``, ``runs/paths_shift_ss.txt`` and ``runs/paths_shift_ff.txt``):
+Sign-off timed that mode on the flat block in run 25 with 3,396.1 ps of setup slack at SS and 8.7 ps of hold slack at FF.
+From ``scan_en`` alone, on release 1.1's layout of run 25 (``scripts/report_paths.tcl``, ``runs/paths_shift_ss.txt`` and ``runs/paths_shift_ff.txt``):
 
 =========================== ============== ============== ============== ==============
 ``scan_en`` to              Setup at SS    Hold at SS     Setup at FF    Hold at FF
 =========================== ============== ============== ============== ==============
-12,563 scan flop SE pins    +3,439.0 ps    +64.4 ps       +4,450.7 ps    +25.8 ps
-261 clock-gate SE pins      +3,387.7 ps    +423.2 ps      +4,419.1 ps    +255.3 ps
-8 SRAM ``ce_in`` pins       +4,086.1 ps    +652.8 ps      +4,754.3 ps    +383.5 ps
+12,563 scan flop SE pins    +3,449.9 ps    +62.9 ps       +4,459.2 ps    +25.3 ps
+261 clock-gate SE pins      +3,396.1 ps    +423.4 ps      +4,424.4 ps    +255.9 ps
+8 SRAM ``ce_in`` pins       +4,061.4 ps    +656.3 ps      +4,704.6 ps    +385.7 ps
 =========================== ============== ============== ============== ==============
 
 The models do not cover the shift mode, so time the shift paths at the top with the block's netlist and SPEF, or with your own budget for ``scan_en``, ``scan_in`` and ``scan_out`` inside the 4 ns above.
@@ -434,5 +436,5 @@ Open items and limits
 - The SRAM has a typical-only Liberty view and no layout in the kit, and the block's simulations use the project's own model of it (``tb/fakeram_256x64.sv``). Figures through the SRAM are estimates (section Views), and you must merge the SRAM's layout into the GDS, where its eight cells are empty.
 - The models cover the functional mode at SS and FF. They have no TT view and no shift mode.
 - The models' clock tree paths carry no OCV derate. Apply your own, as the block's constraints apply 5%.
-- The block is larger than the specification's estimate, with 60,097 placed cells against about 50,000 (section Size of the implementation plan), and the outline is sized from the layout as built.
-- The hand-off excerpts of run 16 are ``runs/paths_ss.txt`` and ``runs/paths_ff.txt`` (the stall path and the credit loop, setup at SS and hold at FF) and ``runs/clock_latency.txt`` (clock latency and skew at each corner and mode).
+- The block is larger than the specification's estimate, with 60,080 placed cells in run 25 against about 50,000 (section Size of the implementation plan), and the outline is sized from the layout as built.
+- The hand-off excerpts of release 1.1 in run 25 are ``runs/paths_ss.txt`` and ``runs/paths_ff.txt`` (the stall path and the credit loop, setup at SS and hold at FF) and ``runs/clock_latency.txt`` (clock latency and skew at each corner and mode).
